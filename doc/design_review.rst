@@ -1,0 +1,164 @@
+=============
+Design Review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. The first review found R1 to R4 in
+ordinary operation, L1 to L4 in limits, errors and mode changes, and B1 to B4
+in the budgets. A second review of the fixed plan found S1 to S5. Every case
+held, and the Zipper Decoder Specification carries each fix.
+
+The last column names the test or run that covers the case. Results are kept
+in the test logs and in ``runs/``, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At a bit error rate of 1e-3 most rows need no correction. Such a row
+       never wrote its real row, so later gathers and output reads found the
+       row 256 earlier in its slot.
+     - serious
+     - Every valid row writes its real row at E10 under a full mask. Only the
+       correction words depend on the decode.
+     - engine ``test=clean`` and ``test=workload``, top ``test=clean`` and
+       ``test=workload``, bit exact against the reference model
+   * - R2
+     - With rows back to back, three status words in a row took the gearbox
+       from 100 to 433 bits, beyond the 238 bits that packing needs.
+     - moderate
+     - Status words use only cycles with no payload word ready, and any eight
+       cycles contain one.
+     - top ``test=status``
+   * - R3
+     - Six 64x64 macros stacked in one column are 168 um tall, against the
+       142 um that the plan's top left above its south strip.
+     - moderate
+     - Replaced by the west band of B1 and S5.
+     - ``make check-floorplan``
+   * - R4
+     - No row makes more than two correction words, and both drain in the
+       next cycle. Entries three and up of a fixed-slot table never held data,
+       so their mutants would survive.
+     - moderate
+     - Entries are allocated round-robin, the bound of two entries and one
+       cycle of wait is proved, and ``PCT_DEPTH`` stays the sizing parameter.
+     - SVA assertion in every engine bench run (``test=errors`` the
+       heaviest), Murphi model (``make model``)
+   * - L1
+     - An engine sends row i - W on only when row i arrives. Dropping the
+       window at a restart lost the last 4W rows of a stream, 1,020 rows at
+       W = 255.
+     - serious
+     - Row counters run on across a start, earlier gathers read zero and
+       reliable, and output reads continue, so the next stream or the 4W
+       termination rows push the tail out.
+     - engine ``test=restart``, top ``test=restart`` and ``test=dsp_reset``
+   * - L2
+     - One status request every eight ingress cycles needed more egress slots
+       than exist, and 64 requests in a row left about 120 words with nowhere
+       to go.
+     - serious
+     - One pending flag with later requests merged, counters sampled when
+       word 0 leaves, and replies in free cycles only.
+     - top ``test=status``
+   * - L3
+     - A change of veto enable or bypass reached engine 0 with seven or eight
+       rows in flight, a number set by the phase of two asynchronous clocks,
+       and reached engine 3 about 3W rows early. The reference model could
+       not predict it.
+     - moderate
+     - Settings are taken with a start row, and bypass keeps the W-row path.
+     - engine ``test=veto_off`` and ``test=bypass``, top ``test=config``
+   * - L4
+     - A ``scan_en`` registered at the engine pin is itself on a chain, so a
+       shifted 0 stops the shift of all eight chains and closes the clock
+       gates.
+     - moderate
+     - ``scan_en``, ``scan_in`` and ``scan_out`` pass the engine boundary
+       unregistered.
+     - scan shift simulation through every chain at both levels
+   * - B1
+     - A 455 by 182 um top left a 43 um south strip and side bands over
+       30 um, against the specification's 12 um channel limit.
+     - serious
+     - The top is sized from the engine row with 12 um north and south bands,
+       and the FIFO macros stand in the west band (see S5).
+     - ``make check-floorplan``, and the top through global route with no
+       overflow in the west band (run table)
+   * - B2
+     - With one feed point for each bump at a 50 um pitch, the top alone
+       drops about 2.1% or more at the engine's power density, which broke a
+       1% and 2% split.
+     - serious
+     - The split is 0.5% for the engine and 2.5% for the top, and each rail
+       is fed at points along the M9 straps under 16 um pads.
+     - sign-off's ir check at both levels, the engine first
+   * - B3
+     - About 410 um of trunk costs about 175 ps, and a stock engine tree on
+       this kit reaches 480 ps, which is 655 ps against the specification's limit of 595 ps.
+     - moderate
+     - The trunk gets 180 ps and the engine tree uses M5 wire estimates and
+       ``BUFx12``-class buffers, now with a 340 ps target (see S3).
+     - ``make flat-timing`` for insertion and skew, and the engine's own
+       clock tree latency report
+   * - B4
+     - The 1,152 bank inputs at about five hold buffers each, and scan at
+       about 0.28 a flop, add about 7,400 cells, so an engine tuned to 24,000
+       cells at synthesis places 28,000 to 31,000.
+     - moderate
+     - Hold buffers are budgeted, the banks hang on the register tree after
+       CTS, delay cells are allowed, and the placed count is reported beside
+       the estimate.
+     - placed cell counts after hold repair at both levels, in the run table
+       (``runs/``)
+   * - S1
+     - With W = 255, a second start 100 rows after the first replaced the one
+       stored start row. The first stream's start never reached the later
+       engines or the gearbox, which then decoded and packed it as part of the
+       previous stream.
+     - serious
+     - Each engine keeps a queue of four start marks, and the top keeps start
+       rows at least 64 rows apart.
+     - engine ``test=restart``, top ``test=restart`` with requests closer than
+       64 rows
+   * - S2
+     - With the veto off, a row of a new stream could locate an error in a
+       group forced to zero and write the flip into a row of the old stream
+       that had not left yet.
+     - serious
+     - An error located in a group before the stream start makes the row a
+       failure whatever the veto setting, and no correction word is written.
+     - engine ``test=prestart`` and ``test=veto_off``
+   * - S3
+     - Egress registers clocked with the engines, about 580 ps after the pin,
+       cannot put data at the port within the 533 ps that the 380 ps output
+       delay leaves. An early egress tap alone then breaks the specification's
+       100 ps skew limit against the engines.
+     - serious
+     - Egress output registers take an early tap at about 430 ps, and the
+       engine tree targets about 340 ps, so the engines are clocked at about
+       520 ps and every register stays within 100 ps.
+     - ``make flat-timing`` once the top's clock tree exists. Not run yet.
+   * - S4
+     - A configuration change made during a stream reached engines 2 and 3
+       before that stream's row 0 did, while engines 0 and 1 had taken the old
+       setting, so the stream was decoded with mixed settings.
+     - moderate
+     - The settings of all four engines enter with row 0 at ``u_engine0`` and
+       travel with its start mark (``in_cfg``, ``out_cfg``).
+     - top ``test=config``, engine ``test=bypass``
+   * - S5
+     - The FIFO macros were turned by 90 degrees to lie along the south band.
+       A FinFET process cannot make a turned macro, and abstracts pass every
+       layout check.
+     - serious
+     - Only R0 and MY are allowed. The six macros stand in two staggered
+       columns of three in the west band, with every channel at most 12 um.
+     - ``make check-floorplan`` (orientation and channels)
