@@ -26,6 +26,7 @@ module zipper_decoder (
   logic              dec_side_rst_n;
   logic              dsp_rst_n_at_dec;
   logic              read_rst_n;
+  logic              read_rst_n_next;
   logic [3:0]        engine_rst_n;
 
   logic              write_enable;
@@ -100,7 +101,14 @@ module zipper_decoder (
 
   // Hold each side of the FIFO empty until both domains are out of reset
   assign write_rst_n = dsp_side_rst_n && dec_rst_n_at_dsp;
-  assign read_rst_n = dec_side_rst_n && dsp_rst_n_at_dec;
+  assign read_rst_n_next = dec_side_rst_n && dsp_rst_n_at_dec;
+
+  // Register the read side's reset so that a dsp_clk reset in mid-traffic
+  // stops the read on a clock edge, and a row reaches u_engine0 whole or not
+  // at all. It still stops before the write pointer's return to zero arrives.
+  always_ff @(posedge dec_clk) begin
+    read_rst_n <= read_rst_n_next;
+  end
 
   // Pipeline the engine resets along the south band
   always_ff @(posedge dec_clk) begin
