@@ -1,0 +1,509 @@
+// Zipper decoder top testbench
+
+module zipper_decoder_tb;
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  localparam int IN_LINES = 16384;
+  localparam int OUT_LINES = 16384;
+  localparam int MARKERS = 256;
+  localparam real DSP_PERIOD_NS = 1.066;
+  localparam int SHOWN = 8;
+  localparam int GIVE_UP = 64;
+  localparam int IDLE_CYCLES = 200;
+  localparam int PACKING_WORDS = 111;
+  localparam int RATE_WORDS = 2000;
+
+  localparam logic [7:0] ITEM_ROW = 8'h01;
+  localparam logic [7:0] ITEM_PACKET = 8'h02;
+  localparam logic [7:0] ITEM_IDLE = 8'h10;
+  localparam logic [7:0] ITEM_DSP_RESET = 8'h20;
+  localparam logic [7:0] ITEM_DEC_RESET = 8'h21;
+  localparam logic [7:0] ITEM_WAIT = 8'h30;
+  localparam logic [7:0] ITEM_END = 8'hff;
+
+  localparam logic [7:0] WORD_PAYLOAD = 8'h00;
+  localparam logic [7:0] WORD_STATUS = 8'h01;
+  localparam logic [7:0] WORD_DEC_RESET = 8'h20;
+  localparam logic [7:0] WORD_END = 8'hff;
+
+  // Status bits outside the counters, engine index, threshold, veto enable and bypass
+  localparam logic [127:0] STATUS_UNUSED = {12'hfff, 4'h0, 3'h7, 1'b0, 2'h3, 2'h0, 6'h3f, 98'h0};
+
+  // Ports
+  logic dsp_clk = 1'b0;
+  logic dec_clk = 1'b0;
+  logic dsp_rst_n = 1'b1;
+  logic dec_rst_n = 1'b1;
+  logic in_valid = 1'b0;
+  logic in_type = 1'b0;
+  logic [127:0] in_data = '0;
+  logic [255:0] in_rel = '0;
+  logic out_valid;
+  logic out_type;
+  logic [127:0] out_data;
+  logic [35:0] scan_out;
+
+  zipper_decoder dut (
+    .dsp_clk   (dsp_clk),
+    .dsp_rst_n (dsp_rst_n),
+    .in_valid  (in_valid),
+    .in_type   (in_type),
+    .in_data   (in_data),
+    .in_rel    (in_rel),
+    .dec_clk   (dec_clk),
+    .dec_rst_n (dec_rst_n),
+    .out_valid (out_valid),
+    .out_type  (out_type),
+    .out_data  (out_data),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (36'd0),
+    .scan_out  (scan_out)
+  );
+
+  // Run settings
+  string test_name = "";
+  int gaps = 0;
+  bit probe_resets = 1'b0;
+  real dec_period_ns = 0.941;
+
+  // Case data
+  logic [399:0] in_items [IN_LINES];
+  logic [135:0] out_items [OUT_LINES];
+  logic [127:0] payload_expected [OUT_LINES];
+  logic [127:0] status_expected [OUT_LINES];
+  int marker_at [MARKERS];
+  int payload_count = 0;
+  int status_count = 0;
+  int marker_count = 0;
+
+  // Egress record
+  logic [127:0] status_seen [OUT_LINES];
+  realtime payload_time [OUT_LINES];
+  int payload_received = 0;
+  int status_received = 0;
+  longint dec_cycle = 0;
+  longint last_valid_cycle = 0;
+  bit reset_at_last_edge = 1'b0;
+
+  // Results
+  int errors = 0;
+  int mismatches = 0;
+  int extra_words = 0;
+  int dec_resets = 0;
+  int rows_sent = 0;
+  realtime deadline_ns = 0.0;
+
+  // Generate dsp_clk
+  initial begin
+    forever begin
+      #(DSP_PERIOD_NS / 2.0);
+      dsp_clk = ~dsp_clk;
+    end
+  end
+
+  // Generate dec_clk
+  // Start at an odd femtosecond offset, so that no dec_clk edge ever meets a dsp_clk edge or a bench drive.
+  initial begin
+    void'($value$plusargs("period_ns=%f", dec_period_ns));
+    #0.3719371;
+    forever begin
+      dec_clk = 1'b1;
+      #(dec_period_ns / 2.0);
+      dec_clk = 1'b0;
+      #(dec_period_ns / 2.0);
+    end
+  end
+
+  task automatic finish_run();
+    if (errors == 0 && mismatches == 0 && extra_words == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors, %0d payload mismatches, %0d extra words", errors, mismatches, extra_words);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(string text);
+    $display("ERROR at %0.3f ns: %s", $realtime, text);
+    errors++;
+  endfunction
+
+  // Stop early once the run is clearly lost
+  always @(posedge dsp_clk) begin
+    if (errors + mismatches + extra_words > GIVE_UP) begin
+      $display("giving up after %0d faults", errors + mismatches + extra_words);
+      finish_run();
+    end
+  end
+
+  // Watchdog
+  initial begin
+    wait (deadline_ns > 0.0);
+    #(deadline_ns);
+    $display("watchdog: no verdict after %0.0f ns", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Collect egress words
+  always @(posedge dec_clk) begin
+    dec_cycle++;
+    if (reset_at_last_edge && out_valid) begin
+      fail("out_valid asserted while dec_rst_n is low");
+    end
+    reset_at_last_edge = !dec_rst_n;
+
+    if (out_valid) begin
+      last_valid_cycle = dec_cycle;
+      if (!out_type) begin
+        take_payload(out_data);
+      end else begin
+        take_status(out_data);
+      end
+    end
+  end
+
+  function automatic void take_payload(logic [127:0] word);
+    if (payload_received < payload_count) begin
+      if (word !== payload_expected[payload_received]) begin
+        if (mismatches < SHOWN) begin
+          $display("payload word %0d: got %032h, expected %032h", payload_received, word, payload_expected[payload_received]);
+        end
+        mismatches++;
+      end
+    end else begin
+      if (extra_words < SHOWN) begin
+        $display("payload word %0d: got %032h, expected none", payload_received, word);
+      end
+      extra_words++;
+    end
+    if (payload_received < OUT_LINES) begin
+      payload_time[payload_received] = $realtime;
+    end
+    payload_received++;
+    if (payload_received % 2048 == 0) begin
+      $display("%0d payload words received", payload_received);
+    end
+  endfunction
+
+  // Check every reply for shape as it leaves
+  function automatic void take_status(logic [127:0] word);
+    int engine = status_received % 4;
+    if (word[97:96] != engine[1:0]) begin
+      fail($sformatf("status word %0d carries engine %0d, expected %0d", status_received, word[97:96], engine));
+    end
+    if ((word & STATUS_UNUSED) != '0) begin
+      fail($sformatf("status word %0d has unused bits set: %032h", status_received, word));
+    end
+    if (status_received < OUT_LINES) begin
+      status_seen[status_received] = word;
+    end
+    status_received++;
+    if (engine == 3 && status_received <= 64) begin
+      $display("status reply %0d received", status_received / 4);
+    end
+  endfunction
+
+  // Drive one ingress cycle
+  // Inputs change at the falling edge of dsp_clk, half a period from the edge that samples them. Verilator
+  // applies a nonblocking assignment in an initial block at once, so a drive at the rising edge would race.
+  task automatic present(logic valid, logic packet, logic [127:0] data, logic [255:0] rel);
+    @(negedge dsp_clk);
+    in_valid = valid;
+    in_type = packet;
+    in_data = data;
+    in_rel = rel;
+  endtask
+
+  task automatic present_idle();
+    present(1'b0, 1'b0, '0, '0);
+  endtask
+
+  // Insert idle cycles by a fixed pseudo-random pattern
+  logic [15:0] gap_pattern = 16'hace1;
+
+  task automatic insert_gap();
+    if (gaps > 0) begin
+      gap_pattern = {gap_pattern[14:0], gap_pattern[15] ^ gap_pattern[13] ^ gap_pattern[12] ^ gap_pattern[10]};
+      if (gap_pattern[1:0] == 2'b00) begin
+        repeat (1 + int'(gap_pattern[7:2]) % gaps) present_idle();
+      end
+    end
+  endtask
+
+  // Hold the ingress idle until the egress has been quiet for the given count
+  task automatic wait_quiet(int cycles);
+    longint from = dec_cycle;
+    present_idle();
+    while (dec_cycle - from < cycles || dec_cycle - last_valid_cycle < cycles) begin
+      present_idle();
+    end
+  endtask
+
+  // Account for the payload that a dec_clk reset cuts off
+  task automatic check_marker();
+    if (dec_resets >= marker_count) begin
+      fail($sformatf("dec_clk reset %0d has no marker in the expected output", dec_resets));
+    end else begin
+      if (payload_received != marker_at[dec_resets]) begin
+        fail($sformatf("%0d payload words before dec_clk reset %0d, expected %0d", payload_received, dec_resets, marker_at[dec_resets]));
+      end
+      payload_received = marker_at[dec_resets];
+    end
+    if (status_received % 4 != 0) begin
+      fail($sformatf("dec_clk reset %0d cuts a status reply", dec_resets));
+    end
+    dec_resets++;
+  endtask
+
+  // Offer a row that must be dropped
+  task automatic present_probe();
+    present(1'b1, 1'b0, {128{1'b1}}, {256{1'b1}});
+  endtask
+
+  // Pulse one reset pin at a falling edge of dsp_clk
+  // The pin moves half a period from any rising edge, so the third rising edge after its release is the first
+  // that may accept a transfer. The task returns at the falling edge before the second rising edge, so that
+  // the next present() call drives for the third.
+  task automatic pulse_reset(bit dec_domain);
+    repeat (40) present_idle();
+    @(negedge dsp_clk);
+    if (dec_domain) begin
+      $display("dec_clk reset at %0.3f ns", $realtime);
+      dec_rst_n = 1'b0;
+      check_marker();
+    end else begin
+      $display("dsp_clk reset at %0.3f ns", $realtime);
+      dsp_rst_n = 1'b0;
+    end
+
+    // Probe every dsp_clk edge while the ingress is held in its own reset
+    repeat (4) begin
+      if (probe_resets && !dec_domain) begin
+        present_probe();
+      end else begin
+        present_idle();
+      end
+    end
+    if (dec_domain) begin
+      dec_rst_n = 1'b1;
+    end else begin
+      dsp_rst_n = 1'b1;
+    end
+
+    // Probe the second edge after the release, one before the first accepting edge
+    if (probe_resets) begin
+      present_probe();
+    end else begin
+      present_idle();
+    end
+  endtask
+
+  // Read the case files
+  task automatic read_cases();
+    string in_name = {"tests/cases/top/", test_name, ".in.hex"};
+    string out_name = {"tests/cases/top/", test_name, ".out.hex"};
+    int file;
+    int line;
+
+    foreach (in_items[index]) in_items[index] = {8'hff, 392'd0};
+    foreach (out_items[index]) out_items[index] = {8'hff, 128'd0};
+    foreach (marker_at[index]) marker_at[index] = 0;
+
+    file = $fopen(in_name, "r");
+    if (file == 0) begin
+      fail({"cannot read ", in_name});
+      finish_run();
+    end
+    $fclose(file);
+    file = $fopen(out_name, "r");
+    if (file == 0) begin
+      fail({"cannot read ", out_name});
+      finish_run();
+    end
+    $fclose(file);
+    $readmemh(in_name, in_items);
+    $readmemh(out_name, out_items);
+
+    // Split the expected output into payload and status streams
+    for (line = 0; line < OUT_LINES; line++) begin
+      logic [7:0] kind;
+      kind = out_items[line][135:128];
+      if (kind == WORD_END) break;
+      case (kind)
+        WORD_PAYLOAD: begin
+          payload_expected[payload_count] = out_items[line][127:0];
+          payload_count++;
+        end
+        WORD_STATUS: begin
+          status_expected[status_count] = out_items[line][127:0];
+          status_count++;
+        end
+        WORD_DEC_RESET: begin
+          if (marker_count < MARKERS) marker_at[marker_count] = payload_count;
+          marker_count++;
+        end
+        default: fail($sformatf("%s line %0d has unknown kind %02h", out_name, line + 1, kind));
+      endcase
+    end
+    if (line == OUT_LINES) fail({out_name, " has no end line"});
+    if (status_count % 4 != 0) fail($sformatf("%s holds %0d status words, not whole replies", out_name, status_count));
+    if (marker_count > MARKERS) fail($sformatf("%s holds more than %0d reset markers", out_name, MARKERS));
+    $display("%s: %0d payload words, %0d status words, %0d dec_clk resets", out_name, payload_count, status_count, marker_count);
+  endtask
+
+  // Bound the run from the items it holds
+  function automatic realtime run_bound();
+    realtime bound = 5000.0;
+    for (int line = 0; line < IN_LINES; line++) begin
+      logic [7:0] kind;
+      logic [7:0] argument;
+      kind = in_items[line][399:392];
+      argument = in_items[line][391:384];
+      if (kind == ITEM_END) break;
+      case (kind)
+        ITEM_ROW, ITEM_PACKET: bound += DSP_PERIOD_NS * (1 + gaps);
+        ITEM_IDLE: bound += DSP_PERIOD_NS * argument;
+        ITEM_DSP_RESET, ITEM_DEC_RESET: bound += 200.0;
+        ITEM_WAIT: bound += 2000.0;
+        default: bound += 0.0;
+      endcase
+    end
+    return bound;
+  endfunction
+
+  // Measure the coded rate in steady state
+  // Take the longest run of payload words in which no gap exceeds six dec_clk periods, which any stall breaks.
+  // Cut it to a whole number of 111-word packing periods from its first word, so that both ends meet the gearbox
+  // at one phase and only one dec_clk period of jitter remains over more than 2,000 words.
+  task automatic report_rate();
+    int first = 0;
+    int best_first = 0;
+    int best_words = 0;
+    int stored = payload_received < OUT_LINES ? payload_received : OUT_LINES;
+    int span;
+    real rate;
+
+    for (int word = 1; word <= stored; word++) begin
+      if (word == stored || payload_time[word] - payload_time[word - 1] > 6.0 * dec_period_ns) begin
+        if (word - first > best_words) begin
+          best_first = first;
+          best_words = word - first;
+        end
+        first = word;
+      end
+    end
+    span = ((best_words - 1) / PACKING_WORDS) * PACKING_WORDS;
+    if (span < RATE_WORDS) begin
+      fail($sformatf("steady state holds %0d words, fewer than %0d", best_words, RATE_WORDS));
+      return;
+    end
+
+    rate = span * 128.0 * 128.0 / 111.0 / (payload_time[best_first + span] - payload_time[best_first]);
+    $display("rate window: words %0d to %0d, %0.3f ns to %0.3f ns", best_first, best_first + span,
+             payload_time[best_first], payload_time[best_first + span]);
+    $display("ideal coded rate at this dsp_clk: %0.3f Gb/s", 128.0 / DSP_PERIOD_NS);
+    $display("FIGURE coded_gbps %0.3f", rate);
+  endtask
+
+  // Check the replies and counts that remain
+  task automatic final_checks();
+    int replies = status_received / 4;
+    int exact = status_count / 4;
+
+    if (payload_received < payload_count) begin
+      fail($sformatf("%0d payload words received, %0d expected", payload_received, payload_count));
+    end
+    if (dec_resets != marker_count) begin
+      fail($sformatf("%0d dec_clk resets applied, %0d markers expected", dec_resets, marker_count));
+    end
+    if (status_received % 4 != 0) begin
+      fail($sformatf("%0d status words received, not whole replies", status_received));
+    end
+    if (replies < exact) begin
+      fail($sformatf("%0d status replies received, %0d expected at the end", replies, exact));
+    end else if (status_received > OUT_LINES) begin
+      fail($sformatf("%0d status words received, more than the bench can hold", status_received));
+    end else begin
+      for (int word = 0; word < status_count; word++) begin
+        logic [127:0] seen;
+        seen = status_seen[(replies - exact) * 4 + word];
+        if (seen !== status_expected[word]) begin
+          fail($sformatf("status word %0d of reply %0d: got %032h, expected %032h", word % 4,
+                         replies - exact + word / 4, seen, status_expected[word]));
+        end
+      end
+    end
+    $display("%0d payload words and %0d status replies checked", payload_received, replies);
+  endtask
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("period_ns=%f", dec_period_ns));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test given");
+      finish_run();
+    end
+    void'($value$plusargs("gaps=%d", gaps));
+    probe_resets = (test_name == "dsp_reset" || test_name == "dec_reset");
+    $display("test %s, gaps %0d, dec_clk %0.3f ns, dsp_clk %0.3f ns", test_name, gaps, dec_period_ns, DSP_PERIOD_NS);
+
+    read_cases();
+    deadline_ns = run_bound();
+
+    // Assert both resets, then release dec_rst_n ahead of dsp_rst_n
+    #0.05;
+    dsp_rst_n = 1'b0;
+    dec_rst_n = 1'b0;
+    repeat (6) @(negedge dsp_clk);
+    dec_rst_n = 1'b1;
+    repeat (2) @(negedge dsp_clk);
+    dsp_rst_n = 1'b1;
+    $display("resets released at %0.3f ns", $realtime);
+    @(negedge dsp_clk);
+
+    // Send the items
+    for (int line = 0; line < IN_LINES; line++) begin
+      logic [399:0] item;
+      logic [7:0] kind;
+      item = in_items[line];
+      kind = item[399:392];
+      if (kind == ITEM_END) break;
+      case (kind)
+        ITEM_ROW, ITEM_PACKET: begin
+          present(1'b1, kind == ITEM_PACKET, item[127:0], item[383:128]);
+          if (kind == ITEM_ROW) rows_sent++;
+          if (kind == ITEM_ROW && rows_sent % 2048 == 0) $display("%0d rows sent", rows_sent);
+          insert_gap();
+        end
+        ITEM_IDLE: begin
+          repeat (item[391:384]) present_idle();
+        end
+        ITEM_DSP_RESET: begin
+          pulse_reset(1'b0);
+        end
+        ITEM_DEC_RESET: begin
+          pulse_reset(1'b1);
+        end
+        ITEM_WAIT: begin
+          wait_quiet(IDLE_CYCLES);
+          $display("egress quiet at %0.3f ns", $realtime);
+        end
+        default: begin
+          fail($sformatf("input line %0d has unknown kind %02h", line + 1, kind));
+        end
+      endcase
+    end
+
+    // Drain and judge
+    $display("%0d rows sent, draining", rows_sent);
+    wait_quiet(IDLE_CYCLES + 100);
+    final_checks();
+    if (test_name == "workload") report_rate();
+    finish_run();
+  end
+
+endmodule
