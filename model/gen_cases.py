@@ -560,6 +560,10 @@ def payload_lines(model):
     return [line for line in model.lines if line[0] != STATUS]
 
 
+def status_lines(model):
+    return [line[1] for line in model.lines if line[0] == STATUS]
+
+
 def counter_lines(model):
     return [line[1] & ((1 << 96) - 1) for line in model.lines if line[0] == STATUS]
 
@@ -620,6 +624,12 @@ def top_status():
                 case.packet(status=True)
     case.wait()
     case.packet(status=True)
+
+    # Merge a request that follows a settings write, then show the new settings
+    case.packet(settings=(1, 0, 0b1010))
+    case.packet(status=True)
+    case.wait()
+    case.packet(status=True)
     return case
 
 
@@ -659,8 +669,12 @@ def top_dsp_reset():
 
 def top_dec_reset():
     case = TopCase("dec_reset", 207)
-    case.packet(settings=(1, 0, 0b0010))
-    case.rows(1300, TOP_WORKLOAD_FLIPS)
+
+    # Give every engine corrections, vetoes and failures, then change the settings
+    chain, footprint = four_pass_chain(case.rng, 60)
+    case.designed_rows(700, chain, footprint, TOP_WORKLOAD_FLIPS)
+    case.packet(settings=(1, 0, 0b0010), restart=True)
+    case.rows(600, TOP_WORKLOAD_FLIPS)
     case.dec_reset()
     case.rows(1300, TOP_WORKLOAD_FLIPS)
     case.wait()
@@ -710,6 +724,14 @@ def check_top(case):
     if name == "dec_reset":
         other = run_top(case.items, mutant="settings_survive_dec_reset")
         checks.append(("settings reset alters the payload", payload != payload_lines(other)))
+        before = model.counters_at_reset[0]
+        checks.append(("every counter counts before the reset", all(all(counter) for counter in before)))
+        other = run_top(case.items, mutant="counters_survive_dec_reset")
+        checks.append(("counter reset alters the reply", counter_lines(model) != counter_lines(other)))
+    if name == "status":
+        checks.append(("a request merges after a settings write", model.stats["merged_after_write"] > 0))
+        other = run_top(case.items, mutant="no_status_merge")
+        checks.append(("the merge alters the replies", status_lines(model) != status_lines(other)))
     if name == "restart":
         checks.append(("a restart waits for the start spacing", model.stats["deferred_rows"] > 0))
         other = run_top(with_packet(case, "deferred", (3, 1, 0)))
@@ -824,6 +846,11 @@ def main():
             s = engine.stats
             print(f"    engine {e}: {s['rows']} rows, corrected {s['corrected_bits']}, vetoed {s['vetoed']}, "
                   f"failed {s['failed']} (pre-start {s['prestart_failed']}), bypassed {s['bypassed']}")
+        for n, counters in enumerate(model.counters_at_reset):
+            shown = ", ".join("/".join(str(count) for count in counter) for counter in counters)
+            print(f"    counters before dec_clk reset {n + 1}: {shown}")
+        if stats["merged_requests"]:
+            print(f"    {stats['merged_requests']} quiet status requests merged")
         print(f"    residual {residual['bits']} payload bits in {residual['rows']} of {len(model.out_rows)} rows")
         failures += report(check_top(case))
     remove_stale(TOP_DIR, TOP_CASES)

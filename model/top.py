@@ -16,7 +16,17 @@ STATUS = 0x01
 DEC_RESET = 0x20
 
 # Deliberate rule changes, used only to show that a case can see each rule
-TOP_MUTANTS = ("settings_survive_dec_reset",)
+TOP_MUTANTS = ("settings_survive_dec_reset", "counters_survive_dec_reset", "no_status_merge")
+
+# Status merge window, in ingress cycles after the request that a quiet reply answers
+# A quiet reply leaves in the four dec_clk cycles after its request is taken, and a request taken in
+# any of them is merged. Packets k dsp_clk cycles apart are taken k * 1.066 / 0.941 dec_clk cycles
+# apart, give or take one. A request two packets behind is therefore taken at most 3.27 cycles
+# later, inside the reply with a cycle to spare, and one five or more behind at least 4.66 cycles
+# later, after the reply has left. The model refuses the spacings in between. The bench never puts
+# an idle cycle between two packets, so nothing stretches the short spacing.
+MERGE_CYCLES = 2
+SEPARATE_CYCLES = 5
 
 
 class Gearbox:
@@ -62,6 +72,10 @@ class Decoder:
         self.exact_replies = 0
         self.segment = 0
         self.out_rows = []
+        self.counters = [[0, 0, 0] for _ in range(ENGINES)]
+        self.counters_at_reset = []
+        self.reply_age = None
+        self.reply_settings = None
         self._reset_dec_domain()
 
     def _reset_dec_domain(self):
@@ -69,14 +83,20 @@ class Decoder:
             self.threshold = 3
             self.veto_enable = 1
             self.bypass = 0
-        self.counters = [[0, 0, 0] for _ in range(ENGINES)]
+        if self.mutant != "counters_survive_dec_reset":
+            self.counters = [[0, 0, 0] for _ in range(ENGINES)]
         self.counters_exact = True
         self.restart_pending = True
         self.rows_since_start = START_SPACING
         self.quiet = True
+        self.reply_age = None
         self.gearbox.clear()
         for engine in self.engines:
             engine.reset()
+
+    def _advance(self, cycles):
+        if self.reply_age is not None:
+            self.reply_age += cycles
 
     def engine_cfg(self):
         cfg = 0
@@ -91,6 +111,7 @@ class Decoder:
     # Ingress items
 
     def data_row(self, data, reliability):
+        self._advance(1)
         flags = mark(reliability, self.threshold)
         start = self.next_row_starts()
         if self.restart_pending and not start:
@@ -126,6 +147,7 @@ class Decoder:
         self.stats["rows_out"] += 1
 
     def config(self, packet):
+        self._advance(1)
         self.stats["packets"] += 1
 
         # Apply settings, clear, restart and status in that order
@@ -143,13 +165,29 @@ class Decoder:
         if packet & 8:
             self.stats["status_requests"] += 1
             if self.quiet:
-                if not self.counters_exact:
-                    raise RuntimeError("status checked exactly after a clear in traffic")
-                for word in self.status_reply():
-                    self.lines.append((STATUS, word))
-                self.exact_replies += 1
+                self.quiet_request()
             elif self.exact_replies:
                 raise RuntimeError("a reply in traffic follows a reply that is checked exactly")
+
+    def quiet_request(self):
+        # Merge a request that meets a reply still pending or leaving
+        age = self.reply_age
+        merging = age is not None and self.mutant != "no_status_merge"
+        if merging and age <= MERGE_CYCLES:
+            self.stats["merged_requests"] += 1
+            if (self.threshold, self.veto_enable, self.bypass) != self.reply_settings:
+                self.stats["merged_after_write"] += 1
+            return
+        if merging and age < SEPARATE_CYCLES:
+            raise RuntimeError(f"a status request {age} cycles after a reply may or may not merge")
+
+        if not self.counters_exact:
+            raise RuntimeError("status checked exactly after a clear in traffic")
+        for word in self.status_reply():
+            self.lines.append((STATUS, word))
+        self.exact_replies += 1
+        self.reply_age = 0
+        self.reply_settings = (self.threshold, self.veto_enable, self.bypass)
 
     def status_reply(self):
         words = []
@@ -161,13 +199,16 @@ class Decoder:
         return words
 
     def idle(self, cycles):
+        self._advance(cycles)
         self.stats["idle_cycles"] += cycles
 
     def dsp_reset(self):
+        self.reply_age = None
         self.restart_pending = True
         self.stats["dsp_resets"] += 1
 
     def dec_reset(self):
+        self.counters_at_reset.append([list(counter) for counter in self.counters])
         self.lines.append((DEC_RESET, 0))
         self.segment += 1
         self._reset_dec_domain()
@@ -175,3 +216,4 @@ class Decoder:
 
     def wait_quiet(self):
         self.quiet = True
+        self.reply_age = None

@@ -223,6 +223,8 @@ module zipper_decoder_tb;
   endtask
 
   // Insert idle cycles by a fixed pseudo-random pattern
+  // Gaps follow data rows only. Two status requests in adjacent packets must meet one reply, and a gap
+  // between them could let the reply leave first.
   logic [15:0] gap_pattern = 16'hace1;
 
   task automatic insert_gap();
@@ -475,9 +477,11 @@ module zipper_decoder_tb;
       case (kind)
         ITEM_ROW, ITEM_PACKET: begin
           present(1'b1, kind == ITEM_PACKET, item[127:0], item[383:128]);
-          if (kind == ITEM_ROW) rows_sent++;
-          if (kind == ITEM_ROW && rows_sent % 2048 == 0) $display("%0d rows sent", rows_sent);
-          insert_gap();
+          if (kind == ITEM_ROW) begin
+            rows_sent++;
+            if (rows_sent % 2048 == 0) $display("%0d rows sent", rows_sent);
+            insert_gap();
+          end
         end
         ITEM_IDLE: begin
           repeat (item[391:384]) present_idle();
