@@ -49,8 +49,8 @@ in the test logs and in ``runs/``, not here.
      - moderate
      - Entries are allocated round-robin, the bound of two entries and one
        cycle of wait is proved, and ``PCT_DEPTH`` stays the sizing parameter.
-     - SVA assertion in every engine bench run (``test=errors`` the
-       heaviest), Murphi model (``make model``)
+     - the RTL's SVA assertions in every engine testbench run (the table is
+       not visible at the ports), and the Murphi model (``make model``)
    * - L1
      - An engine sends row i - W on only when row i arrives. Dropping the
        window at a restart lost the last 4W rows of a stream, 1,020 rows at
@@ -126,8 +126,9 @@ in the test logs and in ``runs/``, not here.
      - serious
      - Each engine keeps a queue of four start marks, and the top keeps start
        rows at least 64 rows apart.
-     - engine ``test=restart``, top ``test=restart`` with requests closer than
-       64 rows
+     - engine ``test=restart`` (starts 64 to 300 rows apart, the queue full at
+       four marks, a push and a pop in one row), top ``test=restart`` with
+       requests closer than 64 rows
    * - S2
      - With the veto off, a row of a new stream could locate an error in a
        group forced to zero and write the flip into a row of the old stream
@@ -135,7 +136,7 @@ in the test logs and in ``runs/``, not here.
      - serious
      - An error located in a group before the stream start makes the row a
        failure whatever the veto setting, and no correction word is written.
-     - engine ``test=prestart`` and ``test=veto_off``
+     - engine ``test=prestart``, with the veto on and off
    * - S3
      - Egress registers clocked with the engines, about 580 ps after the pin,
        cannot put data at the port within the 533 ps that the 380 ps output
@@ -145,7 +146,8 @@ in the test logs and in ``runs/``, not here.
      - Egress output registers take an early tap at about 430 ps, and the
        engine tree targets about 340 ps, so the engines are clocked at about
        520 ps and every register stays within 100 ps.
-     - ``make flat-timing`` once the top's clock tree exists. Not run yet.
+     - ``make flat-timing`` for flat timing, once the top's clock tree
+       exists. Not run yet.
    * - S4
      - A configuration change made during a stream reached engines 2 and 3
        before that stream's row 0 did, while engines 0 and 1 had taken the old
@@ -153,7 +155,8 @@ in the test logs and in ``runs/``, not here.
      - moderate
      - The settings of all four engines enter with row 0 at ``u_engine0`` and
        travel with its start mark (``in_cfg``, ``out_cfg``).
-     - top ``test=config``, engine ``test=bypass``
+     - top ``test=config``, engine ``test=restart`` (``out_cfg`` of every
+       start mark)
    * - S5
      - The FIFO macros were turned by 90 degrees to lie along the south band.
        A FinFET process cannot make a turned macro, and abstracts pass every
@@ -161,4 +164,6 @@ in the test logs and in ``runs/``, not here.
      - serious
      - Only R0 and MY are allowed. The six macros stand in two staggered
        columns of three in the west band, with every channel at most 12 um.
-     - ``make check-floorplan`` (orientation and channels)
+     - ``make check-floorplan`` at the engine (no macro at R90 or R270), and
+       the top floorplan as drawn (FIFO macros at R0 and MY, widest channel
+       12.0 um in its channel report)

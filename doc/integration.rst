@@ -105,10 +105,10 @@ released through two flops in its own domain, and the other domain sees it
 through a synchronizer of its own. While either side is held, ingress items
 are dropped. The first ingress item is accepted at the third rising
 ``dsp_clk`` edge after the later of the two pins rises, or the fourth when
-``dec_rst_n`` rises within a setup time of an edge. These figures are to be
-confirmed by the bench, and the Zipper Decoder Specification, section First
-accepted transfer, gives the full table. ``out_valid`` is 0 while ``dec_clk``'s
-domain is in reset.
+``dec_rst_n`` rises within a recovery time of an edge. The top testbench
+confirms the third edge for each pin, and the Zipper Decoder Specification,
+section First accepted transfer, gives the full table. ``out_valid`` is 0
+while ``dec_clk``'s domain is in reset.
 
 
 Port timing

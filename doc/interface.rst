@@ -209,7 +209,9 @@ Status replies
 
 A reply is four words with ``out_type = 1``, one per engine, for e = 0 to 3 in
 that order. All twelve counters are sampled in the cycle in which word 0
-leaves. Bits not listed are 0.
+leaves. The settings fields are those in force in the cycle in which the
+request is taken, so a packet that writes the settings and requests status
+shows the new settings. Bits not listed are 0.
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +399,17 @@ pipeline stage of row i in which a port is sampled or driven.
      -
      - chain outputs
 
+The engine ignores ``in_start``, ``in_cfg``, ``in_data`` and ``in_flag`` in a
+cycle in which ``in_valid`` is 0, and ``in_cfg`` on a row without
+``in_start``.
+
+``out_data`` and ``out_flag`` load only at an edge that sets ``out_valid``,
+and they hold their value in every other cycle. A reset does not clear them.
+Note that a row that reaches the output register at the first or second edge
+that samples ``rst_n`` low still loads them, although ``out_valid`` is 0
+there. ``event_corrected``, ``event_vetoed`` and ``event_failed`` are 0
+whenever ``event_valid`` is 0.
+
 Whoever drives an engine must keep rows with ``in_start`` at least 64 rows
 apart. The top does so for ``u_engine0``, and each engine passes the spacing
 on. Veto enable and bypass are 1 and 0 after a reset until the first start
@@ -439,7 +452,8 @@ When requests meet
    * - Counter sampling and an event in one cycle
      - The order is free. The event falls in this reply or in the next.
    * - A status request while a reply is pending or leaving
-     - It is merged into that reply and gets no reply of its own.
+     - It is merged into that reply, changes none of its fields, and gets no
+       reply of its own.
    * - A status word and a payload word ready in one cycle
      - The payload word leaves, and the status word waits for a free cycle.
    * - A restart request while one is pending
@@ -451,8 +465,6 @@ When requests meet
      - The partial word leaves first, padded with zeros.
    * - ``in_valid`` while either reset holds the ingress
      - The item is dropped.
-   * - ``in_cfg`` on a row without ``in_start``
-     - It is ignored.
 
 Resets at the ports
 -------------------

@@ -250,6 +250,24 @@ the others.
      - correction words written to their banks (rows i - D(g), parity
        i mod 2)
 
+Edges are counted from the rising edge that samples a row at the engine's
+input, which is edge 0. The E0 and E1 registers load at the start of their
+stage, at edges 0 and 1. From E2 on, what a stage registers is loaded at the
+edge that ends it, so the read data is registered beside the banks at edge 3
+and the events at edge 11. Idle cycles move every stage along in the same way,
+so the two port latencies below hold for any pattern of gaps.
+
+.. list-table:: Engine port latencies
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Output
+     - Edge after the edge that samples row i
+   * - ``out_*`` with the output read of row i - W
+     - 4
+   * - event outputs of row i
+     - 11
+
 The real row, the gathered bits and all 256 flags travel with the row to E9.
 The veto, from the registered error pattern to the registered write data,
 takes one cycle. It ANDs the error pattern with the flags and reduces the 256
@@ -308,7 +326,11 @@ than one cycle. The proof follows.
    edge at which those of row i leave.
 
 The table does not stall the pipeline, and its depth leaves throughput unchanged
-across 6 to 12. An SVA assertion in the RTL checks the occupancy and the wait.
+across 6 to 12. SVA assertions in the RTL check the occupancy and the wait in
+every run of the engine and top testbenches, and the Murphi model checks the
+same bound. The testbenches cannot see the table at the ports. Note that the
+mutant check simulates the RTL without its assertions, so a mutant inside the
+table is caught only when it changes a port.
 ``PCT_DEPTH`` is set within its range after the first synthesis, to bring the
 engine's placed count nearest 24,000 cells with its hold buffers.
 
@@ -382,7 +404,9 @@ Streams and starts
 A row with ``in_start`` is row 0 of a stream. Each engine counts the rows since
 the latest start in a counter d that saturates at 255, with d = 0 for the start
 row. At E2 the gather of group g reads data 0 and flag 1 whenever d < D(g).
-After a reset the first row gets d = 0 even without ``in_start``.
+After a reset the first row also gets d = 0, even without ``in_start``, so it
+starts the window. It pushes no start mark, so its output row carries no
+``out_start``.
 
 Output reads go on across a start, so the new stream pushes the old stream's
 tail out of the window before its own rows. An engine asserts ``out_valid`` for
@@ -442,10 +466,13 @@ delay of at most 0.9 ns, the specification's limit, and no hold check.
 The read side runs on ``dec_clk`` and takes one entry per cycle whenever the
 FIFO is not empty. ``dec_clk`` is faster than ``dsp_clk``, so the FIFO holds
 only the entries in flight through the synchronizers and cannot fill while
-both domains run. On the read side, bit k is marked reliable (flag 1) when
-``in_rel[2k+1:2k]`` is at least the threshold. A data row (``in_type = 0``)
-goes to ``u_engine0`` with its flags. A configuration packet (``in_type = 1``)
-is decoded instead and takes no row number.
+both domains run. If it ever did, the write side would drop the item, and an
+assertion in the RTL reports the loss. No testbench run has tripped it.
+
+On the read side, bit k is marked reliable (flag 1) when ``in_rel[2k+1:2k]``
+is at least the threshold. A data row (``in_type = 0``) goes to ``u_engine0``
+with its flags. A configuration packet (``in_type = 1``) is decoded instead and
+takes no row number.
 
 Configuration
 -------------
@@ -464,9 +491,12 @@ A restart command, a ``dec_clk`` reset and a ``dsp_clk`` reset each set the
 restart-pending flag, and requests that arrive while it is set merge into it.
 The top counts the data rows sent to ``u_engine0`` since the previous start
 row, that row included. The next data row carries ``in_start`` when restart is
-pending and the count is at least 64, and the flag then clears. A restart that
-comes sooner is deferred to the first data row at which the count reaches 64.
-After a ``dec_clk`` reset the count is taken as at least 64.
+pending and the count is at least 64, and the flag then clears. Start rows are
+therefore at least 64 row numbers apart. A restart that comes sooner is
+deferred to the first data row at which the count reaches 64, and that row
+takes the settings in force when it is sent. The count is taken as at least 64
+only after a ``dec_clk`` reset, the one at power-up included. A ``dsp_clk``
+reset keeps the count, so the start that it causes can be deferred too.
 
 Counters and status
 -------------------
@@ -553,8 +583,17 @@ synchronizers are never scan flops, and ``test_mode = 1`` makes each
 synchronizer output follow its pin. Each domain sees the other domain's reset
 through a synchronizer of its own. The engines get the ``dec_clk`` reset
 through a chain of four registers along the south band, engine e taking
-``rst_n`` from register e, so they leave reset from west to east one cycle
-apart.
+``rst_n`` from register e. Engine e therefore enters and leaves reset e + 1
+``dec_clk`` cycles after the top's own ``dec_clk`` logic, and the engines
+follow one another from west to east one cycle apart.
+
+Inside an engine, ``rst_n`` is registered once before it clears the pipeline,
+the row counter, the start queue and the table. The pin itself clears only the
+input registers of ``in_valid`` and ``in_start`` and the output registers of
+every port except ``out_data`` and ``out_flag``. An engine's outputs therefore
+go idle at the first edge that samples ``rst_n`` low. At the first edge that
+samples ``rst_n`` high the input registers take a row while the rest of the
+engine is still held, and the row moves on at the next edge.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -582,23 +621,37 @@ apart.
      - unchanged
      - gearbox empty, ``out_valid = 0`` while in reset
    * - restart
-     - restart pending once the reset is seen
+     - restart pending once the reset is seen, spacing count kept
      - restart pending, spacing count taken as at least 64
 
 The read side must stop before the write pointer's return to zero can reach
 it, and a row must reach ``u_engine0`` whole or not at all. To get this, the
-read side's copy of ``dsp_rst_n`` asserts asynchronously and passes one more
-``dec_clk`` register before it gates the read. It then stops the read no later
+read side's reset, which joins its own domain's reset and its copy of
+``dsp_rst_n``, asserts asynchronously and passes one more ``dec_clk`` register
+before it gates the read. It then stops the read on a clock edge, and no later
 than the pointer's synchronizer can deliver the change. The ``dsp_clk`` side
 needs no such care, because it drops every transfer while it is held. A reset
 pin must stay low for at least four cycles of its own clock.
+
+The four-state reset simulation starts both levels from unknown values and
+shows when the outputs become known. At an engine, every output except
+``out_data`` and ``out_flag`` is known after the first edge that samples
+``rst_n`` low. At the top, ``out_valid`` and ``out_type`` are known after the
+first ``dec_clk`` edge after ``dec_rst_n`` falls, and the outputs of engine e
+after edge e + 2. Data outputs have no reset and are unknown until the first
+row or word leaves.
 
 First accepted transfer
 -----------------------
 
 Edges are counted as the rising clock edges after the reset pin rises. The
-figures below follow from the synchronizer depths and are to be confirmed by
-the bench.
+figures follow from the synchronizer depths. The top testbench confirms the
+third edge for each pin in its ``dsp_reset`` and ``dec_reset`` runs, where it
+releases the pin half a ``dsp_clk`` period from any edge. The ``dsp_reset``
+run offers a row at the first and second edges and the ``dec_reset`` run at
+the second, and each of these rows must be dropped. The later edge for a pin
+that rises within a recovery time of an edge comes from a synchronizer's first
+stage and is not simulated.
 
 .. list-table:: First cycle that accepts a transfer
    :header-rows: 1
@@ -614,7 +667,7 @@ the bench.
    * - top ``in_*`` (``dsp_clk``)
      - ``dec_rst_n``
      - the third ``dsp_clk`` edge, or the fourth when the pin rises within a
-       setup time of an edge
+       recovery time of an edge
    * - top ``in_*`` (``dsp_clk``)
      - both
      - as above, counted from the later of the two pins
@@ -915,6 +968,42 @@ floorplan.
    * - core, w x 1.5 w
      - about 86 x 129 um
 
+The first synthesis and placement of the engine, with ``PCT_DEPTH`` at 6, are
+set beside the estimate below. The placed count comes before the clock tree
+and hold repair, so it does not yet hold the hold buffers.
+
+.. list-table:: Engine size, first synthesis and placement
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - Estimate
+     - First run
+   * - flops
+     - about 5,000
+     - 6,450
+   * - clock gates
+     -
+     - 96
+   * - cells at synthesis, macros aside
+     - about 24,000
+     - 22,955
+   * - area at synthesis with macros
+     - 5,790 um2
+     - 5,553 um2
+   * - placed cells, taps and end caps aside
+     -
+     - 23,102 (3,867 um2)
+   * - taps and end caps
+     -
+     - 3,363
+   * - core
+     - about 86 x 129 um
+     - 88.1 x 131.8 um
+   * - utilization, cells and macros
+     - 52%
+     - 52.7%, or 53.5% with taps
+
 The four banks of parity 0 stand in a row along the north edge and the four of
 parity 1 along the south edge, flush with the core edge so that no short rows
 form. Bank columns are ordered by bit group from west to east. Each bank's pins
@@ -1036,6 +1125,12 @@ in the regions beside the column gaps. The north band holds the configuration
 pipeline and the counters, the east band holds the egress, and the south band
 holds the clock trunk and the reset pipeline.
 
+The first synthesis of the top maps 8,274 cells of its own, or 7,759 without
+buffers and ties, against a first estimate of 14,000. They include 2,113 flops,
+481 on ``dsp_clk`` and 1,632 on ``dec_clk``. The difference is that the top
+holds no logic beyond the FIFO, marking, configuration, counters, status and
+egress.
+
 .. list-table:: Top pins
    :header-rows: 1
    :widths: 14 86
@@ -1064,6 +1159,15 @@ rows, events and words. Each level has a self-checking testbench written from
 this specification, and the benches insert idle cycles by their own pattern,
 which must not change any result.
 
+The engine testbench also checks that both port latencies stay fixed, that
+``out_valid`` and ``event_valid`` stay low while ``rst_n`` is low, that
+``out_cfg`` is 0 without ``out_start``, and that no row leaves before its
+window word was written. It drives random values on the inputs that the engine
+must ignore. The top testbench checks that ``out_valid`` stays low while
+``dec_rst_n`` is low and that every status reply is well formed. Both benches
+hold the ingress idle before each reset (24 cycles at the engine and 40
+``dsp_clk`` cycles at the top), so no row is in flight when a reset arrives.
+
 .. list-table:: Bench runs
    :header-rows: 1
    :widths: 16 20 64
@@ -1073,26 +1177,33 @@ which must not change any result.
      - Checks
    * - engine
      - ``workload``
-     - sustained rows with errors, bit exact
+     - 1,650 rows with errors back to back, then termination rows, bit exact
+       at one row per cycle
    * - engine
      - ``clean``
-     - error-free rows, each row written and passed on
+     - error-free rows with gaps, from a first row without ``in_start``, each
+       row written and passed on
    * - engine
      - ``errors``
-     - designed patterns of one to five errors, virtual corrections, table
-       bound
+     - designed patterns of one to five errors, all seven decisions, merged
+       correction words, virtual corrections and vetoes
    * - engine
      - ``veto_off``
-     - corrections through reliable bits with the veto off
+     - corrections through reliable bits with the veto off, then a stream with
+       it on
    * - engine
      - ``bypass``
-     - bypass taken with a start, W-row path kept
+     - a bypassed stream that leaves unchanged, then a normal one
    * - engine
      - ``restart``
-     - starts 64 rows apart and more, old tail and start marks
+     - seven starts 64 to 300 rows apart, the start queue full at four marks
+       with a push and a pop in one row, the old tail, and ``out_start`` and
+       ``out_cfg`` of every mark
    * - engine
      - ``reset``
-     - reset in mid-traffic, a row in the first cycle after it
+     - three resets with the window full, rows offered while ``rst_n`` is low,
+       a row at the first edge after each, and the settings back at their
+       reset values
    * - engine
      - ``prestart``
      - errors located in forced groups, with the veto on and off
@@ -1104,33 +1215,68 @@ which must not change any result.
      - error-free stream through all four engines
    * - top
      - ``errors``
-     - error bursts through all four engines
+     - designed patterns, and a chain of errors that only the fourth engine
+       clears
    * - top
      - ``status``
-     - status requests at full rate and back to back, merged replies
+     - status requests at full rate and back to back, merged replies, and a
+       request merged into a reply after a settings write
    * - top
      - ``restart``
-     - restart commands, including ones closer than 64 rows
+     - restart commands in traffic, one deferred by the 64-row spacing, which
+       takes the latest settings
    * - top
      - ``dsp_reset``
-     - ``dsp_clk`` reset alone in mid-traffic, first accepted transfer
+     - two ``dsp_clk`` resets alone in a stream, the second within 64 rows of
+       the last start, and the first accepted transfer
    * - top
      - ``dec_reset``
-     - ``dec_clk`` reset alone in mid-traffic, first accepted transfer
+     - a ``dec_clk`` reset alone in a stream after every engine has counted
+       corrections, vetoes and failures and the settings were changed, the
+       first accepted transfer, and an exact reply after it
    * - top
      - ``config``
      - threshold, veto and bypass changes with restarts
+
+Every run passes, and the top workload measures 120.08 Gb/s. The mutant check
+catches 28 of 30 mutants over all modules and 19 of 20 in control logic at the
+engine, and 30 of 30 and 20 of 20 at the top. No test reaches the three engine
+survivors below.
+
+.. list-table:: Engine mutant survivors
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no test catches it
+   * - the clock gate enable of bit group 1 of the output register takes
+       ``output_enable`` from E2 instead of E3
+     - It loads that group of ``out_data`` and ``out_flag`` with ``out_valid``
+       at 0 as the last row before the window fills passes E3. The testbench
+       does not check that these outputs hold between rows.
+   * - ``next_bank`` in the table for an entry that is not loaded
+     - The value is used only by an entry that waits a second cycle, which the
+       table bound rules out.
+   * - the real write enable of bank (2, 1) stuck at 1
+     - It writes a slot that the next row's own real write replaces before any
+       read.
+
+The scan shift simulation (``tests/scan``) shifts a pattern through every
+chain of the placed netlists, with ``scan_en`` at 1 from the first edge. In its
+first runs chain 0 of each engine fails, and the other chains pass. The netlist
+written from the engine's database keeps the RTL's tie cell on a net named
+``scan_out[0]`` beside the chain's own driver of that port. With that net
+renamed in a copy of the database, all 8 engine chains and all 36 top chains
+pass. The four-state reset simulation (``tests/xcheck``) passes at both levels.
 
 A Murphi model of the window pipeline (``make model``) checks, cycle by cycle,
 that every read sees every correction it must, that the pending-correction
 table never holds more than two words, and that no two accesses meet on one
 bank port in one cycle. It runs at the smallest size at which requests
 collide, with fewer groups and a shorter window than the design. The
-project's own scripts cover a scan shift through
-every chain, a four-state reset simulation in which no control output is
-unknown, flat timing across the hierarchy with insertion delay and skew
-(``make flat-timing``), and the floorplan and scan targets in CI
-(``make check-floorplan``).
+project's own scripts also cover flat timing across the hierarchy with
+insertion delay and skew (``make flat-timing``), which has not run yet, and the
+floorplan and scan targets in CI (``make check-floorplan``).
 
 
 RTL freeze
