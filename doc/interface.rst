@@ -404,10 +404,9 @@ cycle in which ``in_valid`` is 0, and ``in_cfg`` on a row without
 ``in_start``.
 
 ``out_data`` and ``out_flag`` load only at an edge that sets ``out_valid``,
-and they hold their value in every other cycle. A reset does not clear them.
-Note that a row that reaches the output register at the first or second edge
-that samples ``rst_n`` low still loads them, although ``out_valid`` is 0
-there. ``event_corrected``, ``event_vetoed`` and ``event_failed`` are 0
+and they hold their value in every other cycle, through a reset too. A reset
+does not clear them, and a row in flight when ``rst_n`` falls does not load
+them. ``event_corrected``, ``event_vetoed`` and ``event_failed`` are 0
 whenever ``event_valid`` is 0.
 
 Whoever drives an engine must keep rows with ``in_start`` at least 64 rows

@@ -93,6 +93,11 @@ module zipper_engine_tb;
   int first_output_cycle = -1;
   int last_output_cycle = -1;
 
+  // Output row held since the last valid one
+  bit holding = 1'b0;
+  logic [127:0] held_data;
+  logic [127:0] held_flag;
+
   // Arrival edge of each row, for the latency checks
   int arrival_cycle [LINES];
   int output_latency = -1;
@@ -281,6 +286,24 @@ module zipper_engine_tb;
     events_checked++;
   endfunction
 
+  // Check the output hold and the idle event fields
+  function automatic void check_holds();
+    if (!event_valid && (event_corrected != 2'd0 || event_vetoed || event_failed)) begin
+      mismatch($sformatf("event_corrected %0d, event_vetoed %0d and event_failed %0d while event_valid is low",
+                         event_corrected, event_vetoed, event_failed));
+    end
+
+    // Hold from the first row out, through resets too
+    if (holding && !out_valid && (out_data != held_data || out_flag != held_flag)) begin
+      mismatch($sformatf("out_data or out_flag changed while out_valid is low (rst_n %0d)", rst_n));
+    end
+    if (out_valid) begin
+      holding = 1'b1;
+    end
+    held_data = out_data;
+    held_flag = out_flag;
+  endfunction
+
   // Watch the outputs after each edge
   function automatic void watch();
     if (low_edges >= 2) begin
@@ -289,6 +312,8 @@ module zipper_engine_tb;
     if (!armed) begin
       return;
     end
+
+    check_holds();
 
     if (low_edges > 0) begin
       if (out_valid || event_valid) begin

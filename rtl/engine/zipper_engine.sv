@@ -343,7 +343,7 @@ module zipper_engine
     ) u_output (
       .clk(dec_clk),
       .test_enable(scan_en),
-      .enable(stage_valid[3] && output_enable[3]),
+      .enable(rst_n && stage_valid[3] && output_enable[3]),
       .d({leaving_flag[GROUP_BITS*group +: GROUP_BITS], leaving_data[GROUP_BITS*group +: GROUP_BITS]}),
       .q({out_flag[GROUP_BITS*group +: GROUP_BITS], out_data[GROUP_BITS*group +: GROUP_BITS]})
     );
