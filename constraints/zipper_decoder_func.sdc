@@ -1,0 +1,90 @@
+# Zipper decoder, functional mode
+
+# Clocks
+create_clock -name dec_clk -period 941 [get_ports dec_clk]
+create_clock -name dsp_clk -period 1066 [get_ports dsp_clk]
+set_clock_uncertainty -setup 28 [get_clocks dec_clk]
+set_clock_uncertainty -setup 32 [get_clocks dsp_clk]
+set_clock_uncertainty -hold 8 [get_clocks {dec_clk dsp_clk}]
+
+# Mode pins
+# Hold scan_en low at speed. The flow reads this file with scan_en free, so that the shift paths
+# through the scan flops and clock gates are repaired along with the functional ones.
+if {![info exists ::flow_scan_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+# Hold test_mode low so that each reset is released through its synchronizer.
+set_case_analysis 0 [get_ports test_mode]
+
+# Engine configuration chain
+# Each engine drives out_cfg[7:6] from tie cells, and its timing model has no arc to those pins, so
+# hold them at 0 to keep the next engine's in_cfg[7:6] from showing as unconstrained.
+set_case_analysis 0 [get_pins {u_engine*/out_cfg[6] u_engine*/out_cfg[7]}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The FIFO macros have only a typical view, so their cells get twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Port budgets from the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set dsp_arrival [at_mean_arrival dsp_clk]
+set dec_arrival [at_mean_arrival dec_clk]
+
+# Ingress, dsp_clk
+set ingress_ports [get_ports {in_valid in_type in_data[*] in_rel[*]}]
+set_input_delay {*}$dsp_arrival -max 480 $ingress_ports
+set_input_delay {*}$dsp_arrival -min 0 $ingress_ports
+
+# Egress, dec_clk
+set egress_ports [get_ports {out_valid out_type out_data[*]}]
+set_output_delay {*}$dec_arrival -max 380 $egress_ports
+set_output_delay {*}$dec_arrival -min 0 $egress_ports
+
+# Scan ports
+# Scan data does not move at speed, so each chain's ports take the budget of the functional ports on
+# its clock. Chain 32 is the top's own dsp_clk chain, and every other chain is on dec_clk.
+set dec_scan_in {}
+set dec_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    if {$chain != 32} {
+        lappend dec_scan_in "scan_in\[$chain\]"
+        lappend dec_scan_out "scan_out\[$chain\]"
+    }
+}
+set_input_delay {*}$dsp_arrival -max 480 [get_ports {scan_in[32]}]
+set_input_delay {*}$dsp_arrival -min 0 [get_ports {scan_in[32]}]
+set_input_delay {*}$dec_arrival -max 480 [get_ports $dec_scan_in]
+set_input_delay {*}$dec_arrival -min 0 [get_ports $dec_scan_in]
+set_output_delay {*}$dsp_arrival -max 380 [get_ports {scan_out[32]}]
+set_output_delay {*}$dsp_arrival -min 0 [get_ports {scan_out[32]}]
+set_output_delay {*}$dec_arrival -max 380 [get_ports $dec_scan_out]
+set_output_delay {*}$dec_arrival -min 0 [get_ports $dec_scan_out]
+
+# Scan enable, free only in the flow
+# Scan enable leaves 200 ps outside, so that it reaches the engine pins within their own 400 ps input
+# budget. It is timed against dec_clk alone, and its paths into the dsp_clk flops take the crossing bound.
+set_input_delay {*}$dec_arrival -max 200 [get_ports scan_en]
+set_input_delay {*}$dec_arrival -min 0 [get_ports scan_en]
+
+# Clock domain crossings
+# The FIFO pointers cross as Gray codes into two-flop synchronizers, and the type column is read only
+# after the write pointer that covers it has passed its synchronizer. Bound every crossing below one
+# dec_clk period so that the pointer bits skew by less than a read cycle.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks dec_clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks dec_clk] -to [get_clocks dsp_clk]
+# Drop hold across the crossings, where the two clocks have no fixed phase.
+set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks dec_clk]
+set_false_path -hold -from [get_clocks dec_clk] -to [get_clocks dsp_clk]
+
+# Asynchronous resets
+# Both resets assert asynchronously and are released through a synchronizer in each domain, so they
+# get the crossing bound and no hold check.
+set_max_delay 900 -ignore_clock_latency -from [get_ports {dsp_rst_n dec_rst_n}]
+set_false_path -hold -from [get_ports {dsp_rst_n dec_rst_n}]

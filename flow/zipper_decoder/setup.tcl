@@ -1,0 +1,70 @@
+# Top set-up
+
+# Design
+set top zipper_decoder
+set rtl_files [concat [lsort [glob rtl/top/*.sv]] [lsort [glob rtl/common/*.sv]]]
+set macro_cells {fakeregfile_64x64}
+set engine_cell zipper_engine
+
+# Engine views
+# The engines are hard blocks here. Each stage reads their abstract and the Liberty of its own corner,
+# and Yosys takes the slow view as a black box in place of the engine RTL.
+set engine_views build/zipper_decoder/views
+lappend tech(macro_lefs) $engine_views/$engine_cell.lef
+foreach corner {slow fast typical} {
+    lappend tech(libs,$corner) $engine_views/${engine_cell}_$corner.lib
+}
+if {[info commands ::ord::get_db] eq ""} {
+    lappend tech(macro_libs) $engine_views/${engine_cell}_slow.lib
+}
+
+# Clock and run
+set clock_port dec_clk
+set clock_period 941
+set threads 6
+
+# Constraints by mode; the flow times func with scan_en free
+set sdc_files [dict create func constraints/zipper_decoder_func.sdc shift constraints/zipper_decoder_shift.sdc]
+set sdc_flow constraints/zipper_decoder_func.sdc
+
+# Layers
+set signal_layers $tech(zipper_decoder,signal)
+set clock_layers $tech(zipper_decoder,clock)
+set supply_layers $tech(zipper_decoder,supply)
+set supply_layer [lindex $supply_layers end]
+set rc_file build/tech/zipper_decoder.rc.tcl
+
+# Floorplan
+set aspect_ratio 2.5
+set band_north_south 12.0
+set band_east 8.0
+set fifo_strip_outer 3.0
+set fifo_column_gap 0.5
+set fifo_strip_inner 3.0
+set channel_limit 12.0
+set macro_halo_x 0.54
+set macro_halo_y 0.54
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 10.8
+set strap_offset 5.4
+set fifo_strap_pitch 2.976
+set fifo_strap_offset 1.2
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 10.8
+set mesh_offset 2.0
+set stack_cut_pitch 0.078
+set mesh_cut_pitch 0.114
+
+# Scan
+set scan_chains [dict create dsp_clk {32} dec_clk {33 34 35}]
+set scan_chain_limit 1000
+set scan_exclude {*u_sync_* *u_reset_sync_*}
+set scan_enable scan_en
+
+# Placement
+set place_density 0.60
