@@ -1,0 +1,91 @@
+# Zipper decoder build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := engine-report
+.PHONY: tech ci clean-engine check-floorplan engine-image
+
+# Tools, pinned to at most eight threads so that runs repeat exactly
+THREADS ?= 8
+export OMP_NUM_THREADS := $(THREADS)
+export TMPDIR := /tmp
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS := yosys
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOOLS := $(shell (openroad -version; yosys -V) 2>&1 | sha256sum | cut -c1-16)
+
+# Stamps are named by a hash of each stage's input files and settings, never by dates,
+# so a restored build folder reruns only the stages whose inputs changed.
+hash = $(firstword $(shell (echo '$(2)'; cat $(sort $(1))) | sha256sum))
+
+# Technology set-up
+TECH_FILES := flow/tech/asap7.tcl $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl \
+    $(PLATFORM)/openRoad/tapcell.tcl
+TECH_KIT := $(shell stat -c '%n %s' $(PLATFORM)/lib/NLDM/* $(PLATFORM)/lef/*.lef | sha256sum)
+TECH_DONE := build/tech/done.$(call hash,$(TECH_FILES),$(TECH_KIT) $(TOOLS))
+
+tech: $(TECH_DONE)
+
+$(TECH_DONE):
+	@rm -rf build/tech
+	tclsh flow/tech/asap7.tcl build/tech
+	@touch $@
+
+# One level's stage: $(1) level, $(2) stage, $(3) upstream stamp, $(4) input files, $(5) command
+define stage
+$(1)_$(2)_DONE := build/$(1)/$(2)/done.$$(call hash,$(4),$(3) $(THREADS))
+
+$$($(1)_$(2)_DONE): | $(3)
+	@rm -rf build/$(1)/$(2)
+	@mkdir -p build/$(1)/$(2)
+	@echo "make: $(1) $(2)"
+	@start=$$$$(date +%s); status=0; \
+	FLOW_DESIGN=$(1) $(5) 2>&1 | tee build/$(1)/$(2)/$(2).log || status=$$$$?; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s on $(THREADS) threads" | tee build/$(1)/$(2)/time.rpt; \
+	exit $$$$status
+	@touch $$@
+endef
+
+# Stages of one level: $(1) level, $(2) target prefix, $(3) RTL files
+define level
+$(1)_SETUP := flow/$(1)/setup.tcl flow/common/open.tcl
+$(1)_SDC := constraints/$(1)_func.sdc constraints/$(1)_shift.sdc /opt/signoff/sdc.tcl
+$(call stage,$(1),synth,$(TECH_DONE),$(3) flow/common/synth.tcl flow/$(1)/setup.tcl,$(YOSYS) -c flow/common/synth.tcl)
+$(call stage,$(1),scan,$$($(1)_synth_DONE),flow/common/scan.tcl $$($(1)_SETUP),$(OPENROAD) flow/common/scan.tcl)
+$(call stage,$(1),floorplan,$$($(1)_scan_DONE),flow/common/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SETUP),$(OPENROAD) flow/common/floorplan.tcl)
+$(call stage,$(1),pdn,$$($(1)_floorplan_DONE),flow/common/pdn.tcl flow/$(1)/pdn.tcl $$($(1)_SETUP),$(OPENROAD) flow/common/pdn.tcl)
+$(call stage,$(1),gpl,$$($(1)_pdn_DONE),flow/common/gpl.tcl flow/common/stitch.tcl flow/common/checks.tcl $$($(1)_SETUP) $$($(1)_SDC),$(OPENROAD) flow/common/gpl.tcl)
+$(call stage,$(1),place,$$($(1)_gpl_DONE),flow/common/place.tcl $$($(1)_SETUP) $$($(1)_SDC),$(OPENROAD) flow/common/place.tcl)
+$(call stage,$(1),report,$$($(1)_place_DONE),flow/common/report.tcl flow/common/checks.tcl $$($(1)_SETUP) $$($(1)_SDC),$(OPENROAD) flow/common/report.tcl)
+
+.PHONY: $(2)-synth $(2)-scan $(2)-floorplan $(2)-pdn $(2)-gpl $(2)-place $(2)-report
+$(2)-synth: $$($(1)_synth_DONE)
+$(2)-scan: $$($(1)_scan_DONE)
+$(2)-floorplan: $$($(1)_floorplan_DONE)
+$(2)-pdn: $$($(1)_pdn_DONE)
+$(2)-gpl: $$($(1)_gpl_DONE)
+$(2)-place: $$($(1)_place_DONE)
+$(2)-report: $$($(1)_report_DONE)
+endef
+
+# Engine
+ENGINE_RTL := $(sort $(wildcard rtl/engine/*.sv rtl/common/*.sv))
+$(eval $(call level,zipper_engine,engine,$(ENGINE_RTL)))
+
+# Floorplan and scan targets of the placed engine
+ENGINE_CHECK_DB ?= build/zipper_engine/place/place.odb
+
+check-floorplan: $(if $(filter build/zipper_engine/place/place.odb,$(ENGINE_CHECK_DB)),$(zipper_engine_place_DONE))
+	FLOW_DESIGN=zipper_engine CHECK_DB=$(ENGINE_CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Picture of the placed engine
+engine-image: $(zipper_engine_place_DONE)
+	FLOW_DESIGN=zipper_engine $(OPENROAD) flow/common/image.tcl
+
+# Continuous integration. The floorplan check reads the legalized database, because cells
+# inserted during global placement may still overlap the bank keep-outs there.
+ci: engine-gpl engine-place check-floorplan
+	signoff run signoff/zipper_engine.toml --early build/zipper_engine/place/place.odb
+
+clean-engine:
+	rm -rf build/zipper_engine
