@@ -12,15 +12,19 @@ module event_counter (
   output logic [95:0] counts
 );
 
-  logic        result_valid;
-  logic [1:0]  result_corrected;
-  logic        result_vetoed;
-  logic        result_failed;
-  logic        count_enable;
-  logic        count_clk;
-  logic [31:0] corrected_bits;
-  logic [31:0] vetoed_rows;
-  logic [31:0] failed_rows;
+  logic             result_valid;
+  logic [1:0]       result_corrected;
+  logic             result_vetoed;
+  logic             result_failed;
+  logic [2:0][1:0]  increment;
+  logic [2:0][15:0] low_sum;
+  logic [2:0]       carry_out;
+  logic [2:0][15:0] high_sum;
+  logic [2:0][15:0] low_half;
+  logic [2:0][15:0] high_half;
+  logic [2:0]       carry;
+  logic             count_enable;
+  logic             count_clk;
 
   // Register the engine results
   always_ff @(posedge clk) begin
@@ -37,6 +41,22 @@ module event_counter (
     result_failed <= event_failed;
   end
 
+  // Add the results to the low halves
+  assign increment[0] = result_corrected;
+  assign increment[1] = {1'b0, result_vetoed};
+  assign increment[2] = {1'b0, result_failed};
+
+  // Split each count into 16-bit halves
+  // The low half's carry is held and added to the high half at the next counting edge, to keep each carry
+  // chain to 16 bits. The low half needs many more results to wrap again, so one carry bit is enough. The
+  // counts show the high half with the held carry added, so a sampled count is always exact.
+  always_comb begin
+    for (int counter = 0; counter < 3; counter++) begin
+      {carry_out[counter], low_sum[counter]} = {1'b0, low_half[counter]} + 17'(increment[counter]);
+      high_sum[counter] = high_half[counter] + 16'(carry[counter]);
+    end
+  end
+
   // Count the results
   // Open the gate for a clear and for reset too, because both load zero and win over a result.
   assign count_enable = result_valid || clear || !rst_n;
@@ -50,16 +70,16 @@ module event_counter (
 
   always_ff @(posedge count_clk) begin
     if (!rst_n || clear) begin
-      corrected_bits <= '0;
-      vetoed_rows <= '0;
-      failed_rows <= '0;
+      low_half <= '0;
+      high_half <= '0;
+      carry <= '0;
     end else begin
-      corrected_bits <= corrected_bits + 32'(result_corrected);
-      vetoed_rows <= vetoed_rows + 32'(result_vetoed);
-      failed_rows <= failed_rows + 32'(result_failed);
+      low_half <= low_sum;
+      high_half <= high_sum;
+      carry <= carry_out;
     end
   end
 
-  assign counts = {failed_rows, vetoed_rows, corrected_bits};
+  assign counts = {high_sum[2], low_half[2], high_sum[1], low_half[1], high_sum[0], low_half[0]};
 
 endmodule

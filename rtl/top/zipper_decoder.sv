@@ -28,6 +28,9 @@ module zipper_decoder (
   logic              read_rst_n;
   logic              read_rst_n_next;
   logic [3:0]        engine_rst_n;
+  logic              config_rst_n;
+  logic [3:0]        counter_rst_n;
+  logic              gearbox_rst_n;
 
   logic              write_enable;
   logic [5:0]        write_address;
@@ -111,8 +114,31 @@ module zipper_decoder (
   end
 
   // Pipeline the engine resets along the south band
+  (* keep *)
   always_ff @(posedge dec_clk) begin
     engine_rst_n <= {engine_rst_n[2:0], dec_side_rst_n};
+  end
+
+  // Register the reset again for each wide group
+  // Each copy is placed with its own group, so that the reset no longer crosses the whole top to every
+  // flop in one cycle. The copies and the engine pipeline are kept, or synthesis merges these identical
+  // flops back into one. The egress registers stay on the direct reset, so out_valid still clears at the
+  // first edge.
+  (* keep *)
+  always_ff @(posedge dec_clk) begin
+    config_rst_n <= dec_side_rst_n;
+  end
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_counter_reset
+    (* keep *)
+    always_ff @(posedge dec_clk) begin
+      counter_rst_n[engine] <= dec_side_rst_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge dec_clk) begin
+    gearbox_rst_n <= dec_side_rst_n;
   end
 
   // Ingress and FIFO write side
@@ -231,7 +257,7 @@ module zipper_decoder (
   // Configuration and stream starts
   config_decode u_config_decode (
     .clk            (dec_clk),
-    .rst_n          (dec_side_rst_n),
+    .rst_n          (config_rst_n),
     .dsp_rst_n      (dsp_rst_n_at_dec),
     .entry_valid    (entry_valid),
     .entry_type     (entry_type),
@@ -356,7 +382,7 @@ module zipper_decoder (
   // Result counters in the north band
   event_counter u_counter0 (
     .clk             (dec_clk),
-    .rst_n           (dec_side_rst_n),
+    .rst_n           (counter_rst_n[0]),
     .scan_en         (scan_en),
     .clear           (clear_counters),
     .event_valid     (event_valid[0]),
@@ -368,7 +394,7 @@ module zipper_decoder (
 
   event_counter u_counter1 (
     .clk             (dec_clk),
-    .rst_n           (dec_side_rst_n),
+    .rst_n           (counter_rst_n[1]),
     .scan_en         (scan_en),
     .clear           (clear_counters),
     .event_valid     (event_valid[1]),
@@ -380,7 +406,7 @@ module zipper_decoder (
 
   event_counter u_counter2 (
     .clk             (dec_clk),
-    .rst_n           (dec_side_rst_n),
+    .rst_n           (counter_rst_n[2]),
     .scan_en         (scan_en),
     .clear           (clear_counters),
     .event_valid     (event_valid[2]),
@@ -392,7 +418,7 @@ module zipper_decoder (
 
   event_counter u_counter3 (
     .clk             (dec_clk),
-    .rst_n           (dec_side_rst_n),
+    .rst_n           (counter_rst_n[3]),
     .scan_en         (scan_en),
     .clear           (clear_counters),
     .event_valid     (event_valid[3]),
@@ -420,7 +446,7 @@ module zipper_decoder (
   // Parity stripping and repacking
   egress_gearbox u_egress_gearbox (
     .clk           (dec_clk),
-    .rst_n         (dec_side_rst_n),
+    .rst_n         (gearbox_rst_n),
     .scan_en       (scan_en),
     .row_valid     (stream_valid[4]),
     .row_start     (stream_start[4]),
