@@ -130,6 +130,15 @@ foreach inst [$block getInsts] {
 result "bank keep-outs clear" [expr {[llength $intrusions] == 0}] \
     [format "%.2f um east and west, %.2f um north and south; %s" $macro_halo_x $macro_halo_y [lrange $intrusions 0 3]]
 
+# Soft blockages over the bank rows, one in front of each bank and one east of the last column
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+}
+result "bank row placement blockages" [expr {$soft == 10}] "$soft of 10"
+
 # Pin sides
 proc pin_box {bterm} {
     set pin [lindex [$bterm getBPins] 0]

@@ -57,6 +57,26 @@ for {set group 0} {$group < 4} {incr group} {
 }
 puts [format "floorplan: logic channels %.2f um wide" $channel]
 
+# Keep global placement out of the bank rows but for a strip along each bank's pin face. No
+# signal layer crosses a bank, so other logic placed between banks makes its nets detour through
+# the middle band and overflows global routing. The blockages are soft, so that repair and hold
+# buffers can still use the area.
+set strip 3.24
+foreach parity {0 1} {
+    set bottom [expr {round(($parity == 0 ? $margin + $height - $bank_height : $margin) * $dbu)}]
+    set top [expr {$bottom + round($bank_height * $dbu)}]
+    set left 0
+    for {set group 0} {$group < 4} {incr group} {
+        set box [[dict get $banks $group,$parity] getBBox]
+        set right [expr {[$box xMin] - round(($macro_halo_x + $strip) * $dbu)}]
+        if {$right > $left} {
+            [odb::dbBlockage_create $block $left $bottom $right $top] setSoft
+        }
+        set left [expr {[$box xMax] + round($macro_halo_x * $dbu)}]
+    }
+    [odb::dbBlockage_create $block $left $bottom [expr {round($width * $dbu)}] $top] setSoft
+}
+
 # Keep north and south pins off the M5 supply straps
 proc clear_of_straps {x} {
     set track [expr {round(($x - 0.012) / 0.048) * 0.048 + 0.012}]
