@@ -2,7 +2,7 @@ include = "signoff/zipper_decoder.limits.toml"
 design = "designs/zipper_decoder.json"
 
 [files]
-synth = "build/zipper_decoder/synth/scan.v"
+synth = "build/zipper_decoder/synth/synth.v"
 odb = "build/zipper_decoder/final/final.odb"
 gds = "build/zipper_decoder/final/final.gds"
 
