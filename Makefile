@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := engine-report
-.PHONY: tech ci clean-engine check-floorplan engine-image
+.PHONY: tech ci clean-engine check-floorplan model engine-image
 
 # Tools, pinned to at most eight threads so that runs repeat exactly
 THREADS ?= 8
@@ -82,10 +82,31 @@ check-floorplan: $(if $(filter build/zipper_engine/place/place.odb,$(ENGINE_CHEC
 engine-image: $(zipper_engine_place_DONE)
 	FLOW_DESIGN=zipper_engine $(OPENROAD) flow/common/image.tcl
 
-# Continuous integration. The floorplan check reads the legalized database, because cells
-# inserted during global placement may still overlap the bank keep-outs there.
-ci: engine-gpl engine-place check-floorplan
-	signoff run signoff/zipper_engine.toml --early build/zipper_engine/place/place.odb
+# Continuous integration: function checks at both levels, the engine through placement with
+# its floorplan check, and early constraint checks at both levels. The floorplan check reads
+# the legalized database, because cells inserted during global placement may still overlap
+# the bank keep-outs there.
+CI_JOBS ?= 4
+
+ci:
+	@echo "ci: function checks"
+	signoff run signoff/zipper_engine.toml --only lock,design,bench,mutants --out build/ci/engine_function -j $(CI_JOBS)
+	signoff run signoff/zipper_decoder.toml --only lock,design,bench,mutants --out build/ci/decoder_function -j $(CI_JOBS)
+	@echo "ci: engine flow through placement"
+	$(MAKE) engine-place check-floorplan
+	signoff run signoff/zipper_engine.toml --early build/zipper_engine/place/place.odb --out build/ci/engine_early -j $(CI_JOBS)
+	@echo "ci: top through scan flop mapping"
+	$(MAKE) top-scan
+	signoff run signoff/zipper_decoder.toml --early build/zipper_decoder/synth/scan.v --out build/ci/decoder_early -j $(CI_JOBS)
+	@echo "ci: PASS"
 
 clean-engine:
 	rm -rf build/zipper_engine
+
+# Top level, and the own checks of both levels
+include flow/zipper_decoder/level.mk
+include tests/checks.mk
+
+# Murphi models of the window pipeline, outside CI
+model:
+	bash formal/run_models.sh --all

@@ -155,7 +155,14 @@ foreach chain [lsort -integer -index 0 $chains] {
 
     # Free scan_out from its tie, which it may share with other ports, and drive it with an
     # inverter where the chain inverts an odd number of times
+    set tie_net [$tail_port getNet]
     $tail_port disconnect
+
+    # Rename the freed tie net, which still carries the port's name, so that a
+    # written netlist does not short the port to the tie
+    if {$tie_net ne "NULL" && [$tie_net getName] eq [$tail_port getName]} {
+        $tie_net rename "scan_out${port}_tie"
+    }
     set tail_net [new_net "scan_out${port}_chain"]
     $tail_port connect $tail_net
     set length [llength $ordered]
