@@ -95,8 +95,8 @@ ci:
 	@echo "ci: engine flow through placement"
 	$(MAKE) engine-place check-floorplan
 	signoff run signoff/zipper_engine.toml --early build/zipper_engine/place/place.odb --out build/ci/engine_early -j $(CI_JOBS)
-	@echo "ci: top through scan flop mapping"
-	$(MAKE) top-scan
+	@echo "ci: top through its floorplan"
+	$(MAKE) top-scan check-floorplan-top
 	signoff run signoff/zipper_decoder.toml --early build/zipper_decoder/synth/scan.v --out build/ci/decoder_early -j $(CI_JOBS)
 	@echo "ci: PASS"
 
@@ -106,6 +106,16 @@ clean-engine:
 # Top level, and the own checks of both levels
 include flow/zipper_decoder/level.mk
 include tests/checks.mk
+
+# Floorplan targets of the top; add TOP_CHECK_PLACED_DB for the placed checks and the chains
+TOP_CHECK_DB ?= build/zipper_decoder/floorplan/floorplan.odb
+TOP_CHECK_PLACED_DB ?=
+
+.PHONY: check-floorplan-top
+check-floorplan-top: $(if $(filter build/zipper_decoder/floorplan/floorplan.odb,$(TOP_CHECK_DB)),$(zipper_decoder_floorplan_DONE)) \
+	$(if $(filter build/zipper_decoder/place/place.odb,$(TOP_CHECK_PLACED_DB)),$(zipper_decoder_place_DONE))
+	FLOW_DESIGN=zipper_decoder CHECK_DB=$(TOP_CHECK_DB) $(if $(TOP_CHECK_PLACED_DB),CHECK_PLACED_DB=$(TOP_CHECK_PLACED_DB)) \
+	    $(OPENROAD) scripts/check_floorplan_top.tcl
 
 # Murphi models of the window pipeline, outside CI
 model:

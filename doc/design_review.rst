@@ -41,7 +41,9 @@ in the test logs and in ``runs/``, not here.
        142 um that the plan's top left above its south strip.
      - moderate
      - Replaced by the west band of B1 and S5.
-     - ``make check-floorplan``
+     - ``make check-floorplan-top`` in CI on the top floorplan, which finds
+       the largest free square, and the top through global route with no
+       overflow (Runs, run 5)
    * - R4
      - No row makes more than two correction words, and both drain in the
        next cycle. Entries three and up of a fixed-slot table never held data,
@@ -50,7 +52,9 @@ in the test logs and in ``runs/``, not here.
      - Entries are allocated round-robin, the bound of two entries and one
        cycle of wait is proved, and ``PCT_DEPTH`` stays the sizing parameter.
      - the RTL's SVA assertions in every engine testbench run (the table is
-       not visible at the ports), and the Murphi model (``make model``)
+       not visible at the ports), and the Murphi model (``make model``).
+       Mutants in the table's wait logic survive, because no input reaches
+       it.
    * - L1
      - An engine sends row i - W on only when row i arrives. Dropping the
        window at a restart lost the last 4W rows of a stream, 1,020 rows at
@@ -90,8 +94,9 @@ in the test logs and in ``runs/``, not here.
      - serious
      - The top is sized from the engine row with 12 um north and south bands,
        and the FIFO macros stand in the west band (see S5).
-     - ``make check-floorplan``, and the top through global route with no
-       overflow in the west band (run table)
+     - ``make check-floorplan-top`` in CI on the top floorplan, which finds
+       the largest free square, and the top through global route with no
+       overflow (Runs, run 5)
    * - B2
      - With one feed point for each bump at a 50 um pitch, the top alone
        drops about 2.1% or more at the engine's power density, which broke a
@@ -106,8 +111,9 @@ in the test logs and in ``runs/``, not here.
      - moderate
      - The trunk gets 180 ps and the engine tree uses M5 wire estimates and
        ``BUFx12``-class buffers, now with a 340 ps target (see S3).
-     - ``make flat-timing`` for insertion and skew, and the engine's own
-       clock tree latency report
+     - flat timing across the hierarchy for insertion and skew, which has no
+       script yet and has not run, and the engine's own clock tree latency
+       report
    * - B4
      - The 1,152 bank inputs at about five hold buffers each, and scan at
        about 0.28 a flop, add about 7,400 cells, so an engine tuned to 24,000
@@ -146,8 +152,8 @@ in the test logs and in ``runs/``, not here.
      - Egress output registers take an early tap at about 430 ps, and the
        engine tree targets about 340 ps, so the engines are clocked at about
        520 ps and every register stays within 100 ps.
-     - ``make flat-timing`` for flat timing, once the top's clock tree
-       exists. Not run yet.
+     - flat timing across the hierarchy, once the top's clock tree exists.
+       No script yet and not run.
    * - S4
      - A configuration change made during a stream reached engines 2 and 3
        before that stream's row 0 did, while engines 0 and 1 had taken the old
@@ -165,5 +171,5 @@ in the test logs and in ``runs/``, not here.
      - Only R0 and MY are allowed. The six macros stand in two staggered
        columns of three in the west band, with every channel at most 12 um.
      - ``make check-floorplan`` at the engine (no macro at R90 or R270), and
-       the top floorplan as drawn (FIFO macros at R0 and MY, widest channel
-       12.0 um in its channel report)
+       ``make check-floorplan-top`` at the top (FIFO macros at R0 and MY,
+       largest free square 12.0 um)

@@ -9,9 +9,10 @@ takes 128 coded bits a cycle on ``dsp_clk`` and gives 128-bit payload words on
 Zipper Decoder Specification and the ports in the Zipper Decoder Interface.
 These notes cover what you need to place the block in the DSP.
 
-Sizes below are first estimates, and the floorplan is recomputed from the
-synthesized area. The top core is about 382.5 by 153 um (5:2) and an engine
-core about 86 by 129 um (2:3).
+The floorplan is recomputed from the synthesized area at every build. As
+built, the top's core is 399.6 by 159.84 um (5:2) in a die of 399.6 by
+164.16 um. An engine's core is 88.128 by 131.760 um (2:3) in a die of 88.128
+by 136.080 um. Both dies add 2.16 um above and below the core.
 
 
 Macros
@@ -135,8 +136,9 @@ port is driven and loaded in sign-off by ``BUFx2_ASAP7_75t_L`` and 2 fF.
      - 380 ps output delay
      - Egress data must be at the pins at most 533 ps after the edge at the
        ``dec_clk`` pin. The PCS has the remaining 380 ps of the period, after
-       28 ps of uncertainty. The early egress tap is sized for this, and the
-       flat timing script will measure it once the top's tree exists.
+       28 ps of uncertainty. The early egress tap is sized for this. Flat
+       timing will measure it once the top's tree exists, and that check is
+       not written yet.
    * - ``scan_in``, ``scan_out``
      - both, ``shift``
      - 3.0 ns
@@ -203,10 +205,12 @@ whole block, as an estimate.
 Views
 =====
 
-The Makefile builds these views for both levels from a clean checkout. Each
-Liberty view is written in a session with only its corner loaded, and from an
-SDC with no driving cell on the clock port. Otherwise the fast view takes the
-slow clock-to-output and hides hold misses at the level above.
+The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF and SDC)
+come with the engine's routing, which is not done yet, so the Makefile does
+not build them yet. It builds only the early engine views that the top reads
+(``make top-views``). They are written from the engine's placed database with
+placement parasitics and an ideal clock, and each Liberty file is marked as an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -214,20 +218,40 @@ slow clock-to-output and hides hold misses at the level above.
 
    * - View
      - Content
-   * - GDS
-     - the routed layout of ``zipper_engine`` and of ``zipper_decoder``
    * - LEF
-     - abstracts of both levels, pins and obstructions
+     - abstract of ``zipper_engine``, pins and obstructions
    * - Liberty
-     - one timing view per corner for each level (slow, typical and fast)
-   * - netlist
-     - the final Verilog netlist of each level, with scan
-   * - SPEF
-     - the extracted parasitics of each level, from the kit's one set of
-       extraction rules
+     - one timing model of ``zipper_engine`` for each corner (slow, fast and
+       typical)
    * - SDC
-     - one file per mode for each level (``func`` and ``shift``)
+     - the engine's functional constraints for each corner's model, without
+       driving cells
 
-A view taken from a database earlier than the routed one (after clock tree
-synthesis, for example) has a clock latency that differs from the final one,
-so balance the level above only against the routed views.
+Each corner is written in a session of its own, because a fast view written
+with the slow corner loaded takes the slow clock-to-output and hides hold
+misses at the level above. The driving cells are dropped, because the model
+would otherwise count the clock port's driver into every arc. A view taken
+before routing has a clock latency that differs from the final one, so balance
+the level above only against the routed views once they exist.
+
+
+Build targets
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Work
+   * - ``make top-views``
+     - early engine views for the top, one corner per session, from the
+       engine's placed database
+   * - ``make check-floorplan``
+     - the placed engine against its floorplan and scan targets, in CI
+   * - ``make check-floorplan-top``
+     - the top floorplan against its targets, including the largest free
+       square in the core, in CI
+   * - ``make model``
+     - the Murphi models of the window pipeline and the start queue, outside
+       CI

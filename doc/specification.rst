@@ -208,6 +208,17 @@ The delays satisfy the following conditions.
    is read, modulo 256. If it ever happened, the macro would return the old
    data.
 
+The Murphi model of the window pipeline (``make model``) checks these
+conditions cycle by cycle at a reduced size, and it shows how much margin the
+delays leave. The schedule itself needs D(g) >= 10, so that a gather comes
+after the real write of its row, and W >= D(max) + 11, so that an output read
+comes after the last correction of its row. The specification's limits
+(D(g) >= 16 and W >= D(max) + 13) therefore leave 6 cycles and 2 cycles of
+margin. W must also be odd (item 4) and at most 255 with a 256-row window,
+because with gaps the real write of row r + 256 could otherwise come before the
+output read of row r. The model numbers rows modulo its window, so this last
+bound was derived and not run.
+
 
 Engine pipeline
 ===============
@@ -328,9 +339,14 @@ than one cycle. The proof follows.
 The table does not stall the pipeline, and its depth leaves throughput unchanged
 across 6 to 12. SVA assertions in the RTL check the occupancy and the wait in
 every run of the engine and top testbenches, and the Murphi model checks the
-same bound. The testbenches cannot see the table at the ports. Note that the
-mutant check simulates the RTL without its assertions, so a mutant inside the
-table is caught only when it changes a port.
+same bound. The testbenches cannot see the table at the ports. The model
+also shows that ``PCT_DEPTH`` must be at least 2, since one row can make two
+words, and that the one-cycle bound holds only with the real write at E10 and
+the corrections at E11 exactly.
+
+Because of that bound, the table's wait for a busy bank port is never taken,
+and no input can reach it. The mutant check simulates the RTL without its
+assertions, so a mutant in the wait logic survives (see Verification).
 ``PCT_DEPTH`` is set within its range after the first synthesis, to bring the
 engine's placed count nearest 24,000 cells with its hold buffers.
 
@@ -430,7 +446,11 @@ entered is at most s + 256, and s + 256 can enter only in the cycle in which s
 is popped. The marks in the queue therefore lie in s to s + 255, which holds at
 most s, s + 64, s + 128 and s + 192. A fifth mark, s + 256, arrives only in the
 cycle in which s leaves, so a push and a pop in one cycle must both take
-effect.
+effect. The start queue model reaches this with starts exactly 64 rows apart
+and rows back to back, when the queue is full. The pop must therefore be
+counted before the queue is tested for full. The stored row number needs all
+8 bits, because with one bit fewer a mark also matches the row 128 rows
+earlier.
 
 Configuration with the start
 ----------------------------
@@ -507,6 +527,13 @@ engine. The event outputs are registered at the top before they are counted.
 A clear command clears all twelve, and a clear and an event in the same cycle
 leave 0.
 
+Each counter is built from a low and a high 16-bit half, to keep every carry
+chain to 16 bits. The carry out of the low half is held in a register and is
+added to the high half at the next edge at which the counter counts. The value
+that a status reply samples is the high half plus the held carry, above the low
+half, so a sampled count is always exact. A clear or a reset zeroes both halves
+and the held carry.
+
 A status request sets one pending flag. A request that arrives while a reply is
 pending or leaving is merged into it and makes no reply of its own. A reply is
 four words, one per engine in engine order, with ``out_type = 1``. All twelve
@@ -581,11 +608,20 @@ Each reset pin asserts asynchronously and is released through a two-flop
 synchronously, because ASAP7 has no scan flop with an asynchronous reset. The
 synchronizers are never scan flops, and ``test_mode = 1`` makes each
 synchronizer output follow its pin. Each domain sees the other domain's reset
-through a synchronizer of its own. The engines get the ``dec_clk`` reset
-through a chain of four registers along the south band, engine e taking
-``rst_n`` from register e. Engine e therefore enters and leaves reset e + 1
-``dec_clk`` cycles after the top's own ``dec_clk`` logic, and the engines
-follow one another from west to east one cycle apart.
+through a synchronizer of its own.
+
+The row feed, the status reply and the egress output registers take the
+synchronized ``dec_clk`` reset directly. The settings (``u_config_decode``),
+the counters of each engine (``u_counter0`` to ``u_counter3``) and the egress
+gearbox each take it through one more register of their own, so that the reset
+does not have to reach every flop of the top in one cycle. These groups enter
+and leave reset one cycle after the row feed. The read side also leaves reset
+one cycle after the row feed (see below), at the same edge as the settings. The
+engines get the reset through a chain of four registers along the south band,
+engine e taking ``rst_n`` from register e. Engine e therefore enters and leaves
+reset e + 1 ``dec_clk`` cycles after the row feed, the status reply and the
+egress output registers, and the engines follow one another from west to east
+one cycle apart.
 
 Inside an engine, ``rst_n`` is registered once before it clears the pipeline,
 the row counter, the start queue and the table. The pin itself clears only the
@@ -692,6 +728,12 @@ forces the gathers of earlier rows to zero. Output reads go on, so the old
 stream's tail leaves the windows ahead of the new stream, and the gearbox pads
 the old stream's last partial word. A ``dec_clk`` reset clears the engines
 instead, and the first data row after it carries ``in_start``.
+
+A restart without termination rows leaves group g of the old stream's last
+D(g) rows without their virtual corrections. The rows that would gather them
+belong to the new stream and read zero, so the old tail leaves with only the
+corrections that it had before the restart. The reference model does the same,
+so the testbenches expect it.
 
 
 Clocks and modes
@@ -816,8 +858,8 @@ the kit's Liberty as estimates, is as follows.
 The engine's own run holds each pin path to 513 ps. A pin path is one buffer
 and a register, about 100 ps, so the joined path of two engines (about 100 +
 40 + 100 ps plus up to 100 ps of skew) uses well under the 913 ps. Two sides
-at their full 513 ps would not fit in one period, so the flat timing script
-checks the joined paths with the built trees.
+at their full 513 ps would not fit in one period, so the joined paths must be
+timed flat with the built trees. That check is not written yet.
 
 ``dec_clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at
 the engine pins. ``scan_en`` reaches the scan flops and clock gates through
@@ -924,26 +966,32 @@ location, one clock domain each, with at most 1,000 flops per chain.
      - Contents
    * - ``scan_in[8e + c]``, ``scan_out[8e + c]``
      - 32
-     - chain c (0 to 7) of ``u_engine<e>`` (e = 0 to 3), about 5,000 flops an
-       engine, about 625 a chain
+     - chain c (0 to 7) of ``u_engine<e>`` (e = 0 to 3), 6,450 flops an
+       engine, 806 or 807 a chain
    * - ``[32]``
      - 1
-     - the top's ``dsp_clk`` flops, about 470
+     - the top's ``dsp_clk`` flops, 470
    * - ``[35:33]``
      - 3
-     - the top's ``dec_clk`` flops, about 1,900, about 630 a chain
+     - the top's ``dec_clk`` flops, 1,640, 546 or 547 a chain
 
 Wide registers that load only with a valid row are gated with ``ICGx1``
-cells behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``. No
-synchronizer is on a chain, so no chain ends on a synchronizer's first stage.
+cells behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``. The
+reset synchronizers and the first stage of each pointer synchronizer are not
+scan flops, so no chain holds a flop that samples the other domain. The second
+stage of each pointer synchronizer is a scan flop on its own domain's chain.
 The RTL ties ``scan_out`` to 0, and the flow stitches the chains.
 
 
 Floorplan
 =========
 
-The sizes below are first estimates. The flow recomputes them from the
-synthesized area.
+The plan sized both levels from first estimates, and the flow recomputes the
+sizes from the synthesized area. The figures as built are set beside the
+estimates. The engine's come from its placement with ``PCT_DEPTH`` at 6 (run 3
+in Runs). The top's come from its first placement with an early engine view,
+which is the abstract and timing model written from the engine's placed
+database.
 
 Engine
 ------
@@ -968,48 +1016,63 @@ floorplan.
    * - core, w x 1.5 w
      - about 86 x 129 um
 
-The first synthesis and placement of the engine, with ``PCT_DEPTH`` at 6, are
-set beside the estimate below. The placed count comes before the clock tree
-and hold repair, so it does not yet hold the hold buffers.
+The placed count below comes before the clock tree and hold repair, so it does
+not yet hold the hold buffers. Slack is at SS with ideal clocks.
 
-.. list-table:: Engine size, first synthesis and placement
+.. list-table:: Engine size as built
    :header-rows: 1
    :widths: 44 28 28
 
    * - Item
      - Estimate
-     - First run
-   * - flops
+     - As built
+   * - flops (``DFFHQNx1`` at synthesis)
      - about 5,000
      - 6,450
-   * - clock gates
+   * - clock gates (``ICGx1``)
      -
      - 96
    * - cells at synthesis, macros aside
      - about 24,000
-     - 22,955
+     - 22,941
    * - area at synthesis with macros
      - 5,790 um2
-     - 5,553 um2
+     - 5,551 um2
    * - placed cells, taps and end caps aside
      -
-     - 23,102 (3,867 um2)
+     - 23,069 (3,853 um2)
    * - taps and end caps
      -
      - 3,363
    * - core
      - about 86 x 129 um
-     - 88.1 x 131.8 um
-   * - utilization, cells and macros
+     - 88.128 x 131.760 um
+   * - utilization at floorplan, cells and macros
      - 52%
-     - 52.7%, or 53.5% with taps
+     - 52.2%
+   * - utilization placed
+     -
+     - 52.5%, or 53.4% with taps
+   * - worst setup slack
+     -
+     - +92.9 ps, into the E9 registers after the veto
+
+The die adds 2.16 um above and below the core, so that the edge rails get
+their vias to the straps, and measures 88.128 x 136.080 um. A multiple of
+2.16 um keeps both the rows and the banks' M4 pins on their grids.
 
 The four banks of parity 0 stand in a row along the north edge and the four of
 parity 1 along the south edge, flush with the core edge so that no short rows
 form. Bank columns are ordered by bit group from west to east. Each bank's pins
-are on its west edge on M4, and each gets a channel of logic on that side, about
-13 um wide, for its group's slice, its write data and its hold buffers. The
-syndrome, decoder and veto logic sits in the 62 um band between the two rows.
+are on its west edge on M4, and each gets a channel of logic on that side,
+10.94 um wide as built, for its group's slice, its write data and its hold
+buffers. The syndrome, decoder and veto logic sits in the 64.56 um band
+between the two rows.
+
+The banks block M1 to M4, so logic placed between two banks would have to
+route its nets around the bank row through the middle band. Soft placement
+blockages therefore cover the bank rows, except for a 3.24 um strip along each
+bank's pin face. Repair and hold buffers can still be placed under them.
 
 .. list-table:: Engine pins
    :header-rows: 1
@@ -1048,6 +1111,12 @@ gives the width budget below::
     WB + 4 w + 3 g + EB = 3.75 w + 60
     3 g = 60 - 0.25 w - WB - EB
 
+The engine as built is 1.544 tall to 1 wide rather than 1.5, because its die
+adds the 2.16 um margins to its 2:3 core. The flow therefore uses the general
+form g = (W - WB - 4 w - EB) / 3. It cuts H to whole rows, which takes the
+remainder off the north band, rounds g down to the 0.432 um grid with EB set
+to 8.0 um, and gives what is left to EB.
+
 The six FIFO macros stand upright (R0 or MY, never turned by 90 degrees) in
 two columns of three in the west band. A column of three is 84 um tall against
 a core height of about 153 um, so the 69 um left over cannot be cut into gaps
@@ -1057,65 +1126,95 @@ beside it is narrower than 12 um.
 
 .. list-table:: West band across the row
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 15 15 30
 
    * - Item
-     - Width
+     - Estimate
+     - As built
      - Condition
    * - strip from the core edge to column A (c1)
      - 3.0 um
+     - 3.024 um
      - c1 + c2 <= 3.64 um
    * - column A, R0, pins facing west
+     - 8.36 um
      - 8.36 um
      -
    * - gap between the columns (c2)
      - 0.5 um
+     - 0.496 um
      -
    * - column B, MY, pins facing east
+     - 8.36 um
      - 8.36 um
      -
    * - strip from column B to ``u_engine0`` (c3)
      - 3.0 um
+     - 3.088 um
      - c2 + c3 <= 3.64 um
    * - west band WB
      - 23.2 um
+     - 23.328 um
      -
 
-The conditions keep the region beside a gap in either column at 8.36 + 3.5 =
-11.86 um. Column A's pins face the ingress pins and registers at the west
-edge, and column B's face the read side and ``u_engine0``'s inputs. The
-macros leave M5 to M7 free, so signals that cross a column use those layers.
+The conditions keep the region beside a gap in either column at no more than
+8.36 + 3.64 = 12.0 um. As built it is 11.88 um beside a gap in column A and
+11.944 um beside a gap in column B. Column A's pins face the ingress pins and
+registers at the west edge, and column B's face the read side and
+``u_engine0``'s inputs. The macros leave M5 to M7 free, so signals that cross
+a column use those layers.
 
-With h = 129 um, the period of each column is p = (h - 28) / 2.5 = 40.4 um and
-each column's inner gap is 12.4 um. Column A's macros have their lower edges at
-12.0, 52.4 and 92.8 um, and column B's at 32.2, 72.6 and 113.0 um, so column A
-starts at the engines' lower edge and column B ends at their upper edge.
+The period of each column is p = (h - 28) / 2.5. With the estimate h = 129 um
+it is 40.4 um, and with the built engine (h = 136.08 um) it is 43.232 um, which
+leaves a gap of 15.232 um inside each column. Measured from the core's lower
+edge, column A's macros have their lower edges at 12.0, 55.248 and 98.448 um,
+and column B's at 33.6, 76.848 and 120.096 um. Column A starts at the engines'
+lower edge, and column B ends 0.016 um above their upper edge, after the snap
+to the 0.048 um track grid.
 
-.. list-table:: Top size (first estimate)
+.. list-table:: Top size
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Item
-     - Value
+     - Estimate
+     - As built
    * - engine, w x h
      - 86 x 129 um
-   * - core height H = h + 24
+     - 88.128 x 136.080 um
+   * - core height H = h + 24, in whole rows
      - 153.0 um
+     - 159.84 um
    * - core width W = 2.5 H
      - 382.5 um
+     - 399.6 um
    * - engine row, 4 w
      - 344.0 um
+     - 352.512 um
    * - west band WB
      - 23.2 um
+     - 23.328 um
    * - east band EB
      - 8.0 um
-   * - gap between engines, g = (60 - 0.25 w - WB - EB) / 3
+     - 8.208 um
+   * - gap between engines g
      - 2.4 um
+     - 5.184 um
+   * - south band
+     - 12.0 um
+     - 12.0 um
+   * - north band
+     - 12.0 um
+     - 11.76 um
+   * - widest channel
+     - 12.0 um
+     - 12.0 um (the south band)
 
-The row closes (g >= 0) for engines up to 115 um wide, and the stagger holds
-while p is at most 56 um, which is for engines up to 112 um wide. The north
-and south bands are at the specification's 12 um limit, and the other
-channels are narrower.
+The row closes (g >= 0) for engines up to 115 um wide by the estimate, and the
+stagger holds while p is at most 56 um, which is for engines up to 112 um
+wide. The largest free square in the built core is 12.0 um on a side, in the
+south band, so the widest channel is exactly at the specification's limit with
+no margin. Every other channel is narrower.
 The gaps between engines carry straight pin-to-pin routes, because the
 engines' outputs and inputs are in the same order.
 
@@ -1125,11 +1224,14 @@ in the regions beside the column gaps. The north band holds the configuration
 pipeline and the counters, the east band holds the egress, and the south band
 holds the clock trunk and the reset pipeline.
 
-The first synthesis of the top maps 8,274 cells of its own, or 7,759 without
-buffers and ties, against a first estimate of 14,000. They include 2,113 flops,
-481 on ``dsp_clk`` and 1,632 on ``dec_clk``. The difference is that the top
-holds no logic beyond the FIFO, marking, configuration, counters, status and
-egress.
+The top's current synthesis, with the split counters and the registered resets
+(run 5 in Runs), maps 8,162 cells, of which six are the FIFO macros and four
+the engines, against a first estimate of 14,000 cells for the top's own logic.
+It has 2,132 flops. The 2,110 scan flops are on the chains of the placed top,
+470 on ``dsp_clk`` and 1,640 on ``dec_clk``. The other 22 are the reset
+synchronizers and the first stages of the pointer synchronizers. The difference
+from the estimate is that the top holds no logic beyond the FIFO, marking,
+configuration, counters, status and egress.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -1238,28 +1340,30 @@ hold the ingress idle before each reset (24 cycles at the engine and 40
      - ``config``
      - threshold, veto and bypass changes with restarts
 
-Every run passes, and the top workload measures 120.08 Gb/s. The mutant check
-catches 28 of 30 mutants over all modules and 19 of 20 in control logic at the
-engine, and 30 of 30 and 20 of 20 at the top. No test reaches the three engine
-survivors below.
+Every run passes, and the top workload measures 120.08 Gb/s. In the CI run on
+the committed RTL, the mutant check catches 29 of 30 mutants over all modules
+and 19 of 20 in control logic at the engine, and 30 of 30 and 19 of 20 at the
+top. No test reaches the three survivors below.
 
-.. list-table:: Engine mutant survivors
+.. list-table:: Mutant survivors
    :header-rows: 1
-   :widths: 34 66
+   :widths: 12 34 54
 
-   * - Mutant
+   * - Level
+     - Mutant
      - Why no test catches it
-   * - the clock gate enable of bit group 1 of the output register takes
-       ``output_enable`` from E2 instead of E3
-     - It loads that group of ``out_data`` and ``out_flag`` with ``out_valid``
-       at 0 as the last row before the window fills passes E3. The testbench
-       does not check that these outputs hold between rows.
-   * - ``next_bank`` in the table for an entry that is not loaded
+   * - engine
+     - ``next_bank`` in the table for an entry that is not loaded
      - The value is used only by an entry that waits a second cycle, which the
        table bound rules out.
-   * - the real write enable of bank (2, 1) stuck at 1
+   * - engine
+     - the real write enable of bank (2, 1) stuck at 1
      - It writes a slot that the next row's own real write replaces before any
        read.
+   * - top
+     - bit 31 of the vetoed-rows count of ``u_counter0`` stuck at 0 when the
+       high half loads
+     - Only 2^31 vetoed rows would set that bit, which no run reaches.
 
 The scan shift simulation (``tests/scan``) shifts a pattern through every
 chain of the placed netlists, with ``scan_en`` at 1 from the first edge. In its
@@ -1274,9 +1378,11 @@ that every read sees every correction it must, that the pending-correction
 table never holds more than two words, and that no two accesses meet on one
 bank port in one cycle. It runs at the smallest size at which requests
 collide, with fewer groups and a shorter window than the design. The
-project's own scripts also cover flat timing across the hierarchy with
-insertion delay and skew (``make flat-timing``), which has not run yet, and the
-floorplan and scan targets in CI (``make check-floorplan``).
+project's own scripts also hold the placed engine to its floorplan and scan
+targets (``make check-floorplan``) and the top floorplan to its own, including
+the largest free square in the core (``make check-floorplan-top``). Both run
+in CI. Flat timing across the hierarchy, with insertion delay and skew, has no
+script yet and has not been run.
 
 
 RTL freeze

@@ -1,0 +1,81 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Slack is at
+the slow corner (SS, 0.63 V, 100 C) in the ``func`` mode with 5% derates, 10% on
+the SRAM macros and the specification's uncertainty. Until the clock trees exist
+the clocks are ideal, so these figures are estimates. Cells exclude taps and
+end caps. The commit is the one whose RTL and flow the run used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 12 10 8 8 10 8 12 12
+
+   * - Run
+     - Level and commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - 1
+     - engine, ``cf12bdc``
+     - placement
+     - +53.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 23,102
+     - 3,866.5
+   * - 2
+     - engine, ``520fae1``
+     - placement, trial global route
+     - +122.0
+     - 0
+     - not run
+     - 1,740
+     - not run
+     - 23,027
+     - 3,854.1
+   * - 3
+     - engine, ``e8424bd``
+     - placement, trial global route
+     - +92.9
+     - 0
+     - not run
+     - 44
+     - not run
+     - 23,069
+     - 3,853.3
+   * - 4
+     - top, ``385ee02``
+     - global route
+     - +1.6
+     - 0
+     - not run
+     - 0
+     - not run
+     - 8,884
+     - 1,369.5
+   * - 5
+     - top, ``fc2ba74``
+     - global route
+     - +78.9
+     - 0
+     - not run
+     - 0
+     - not run
+     - 8,162 (synthesized)
+     - not recorded
+
+Records
+=======
+
+- Engine placement at full size (runs 1 and 2)
+- Engine congestion at the banks (runs 2 and 3)
+- Top counters and reset (runs 4 and 5)
