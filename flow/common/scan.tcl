@@ -14,6 +14,37 @@ foreach {flop twin} $tech(scan_flops) {
     dict set twins $flop $twin
 }
 
+# Find the stage behind each synchronizer's first stage, through inverters and
+# buffers. Flattening names that flop after the signal it drives, so the name
+# patterns alone would put it on a chain.
+set second_stages {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *u_sync_*first_stage* $name]} {
+        continue
+    }
+    set nets [list [[$inst findITerm QN] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set load [$term getInst]
+            set load_master [[$load getMaster] getName]
+            if {[string match INV* $load_master] || [string match BUF* $load_master]} {
+                lappend nets [[$load findITerm Y] getNet]
+            } elseif {[string match DFF* $load_master] && [[$term getMTerm] getName] eq "D"} {
+                lappend second_stages [$load getName]
+            }
+        }
+    }
+}
+
 # Swap flops for scan flops in place; SI stays open until stitching
 set scan_enable_net [[$block findBTerm $scan_enable] getNet]
 set swapped [dict create]
@@ -36,6 +67,9 @@ foreach inst [$block getInsts] {
         if {[string match $pattern $name]} {
             set excluded 1
         }
+    }
+    if {$name in $second_stages} {
+        set excluded 1
     }
     if {$excluded} {
         lappend kept $name
