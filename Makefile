@@ -86,7 +86,7 @@ engine-image: $(zipper_engine_place_DONE)
 # its floorplan check, and early constraint checks at both levels. The floorplan check reads
 # the legalized database, because cells inserted during global placement may still overlap
 # the bank keep-outs there.
-CI_JOBS ?= 4
+CI_JOBS ?= 8
 
 ci:
 	@echo "ci: function checks"
