@@ -25,14 +25,15 @@ work. The figures below come from the runs listed in [runs/runs.rst](runs/runs.r
 | Top benches (8 runs) | all pass | pass | `signoff --only design,bench` |
 | Mutants, engine | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` |
 | Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` |
-| Engine setup slack, placed, SS, ideal clocks | at least 0, within 5% of 941 ps before routing | see runs | engine placement |
-| Top setup slack, global route, SS, ideal clocks | at least 0 | +78.9 ps | top global route |
-| Top global route overflow | 0 | 0 | top global route |
-| Engine utilization at floorplan | 52% | 52.2% | engine floorplan |
-| Top channels | at most 12 um | largest free square 12.0 um | top floorplan |
+| Engine setup slack, placed, SS, ideal clocks | at least 0 before routing | +92.9 ps | run 3 |
+| Top setup slack, global route, SS, ideal clocks, early engine views | at least 0 | +78.9 ps | run 5 |
+| Top global route overflow | 0 | 0 | run 5 |
+| Engine utilization at floorplan | 52% | 52.2% | run 3 |
+| Engine trial global route overflow | 0 | 44 | run 3 |
+| Top channels | at most 12 um | largest free square 12.0 um | run 5 |
 | SLVT share | at most 28% of cells | 0% at both levels | report stage |
-| Engine cells (plan's estimate 24,000) | planned size | 23,069 placed, 22,941 synthesized | engine placement |
-| Top cells (plan's estimate 14,000) | planned size | 8,162 synthesized | top synthesis |
+| Engine cells (plan's estimate 24,000) | planned size | 22,941 synthesized, 23,069 placed | run 3 |
+| Top cells (plan's estimate 14,000) | planned size | 8,162 synthesized (with the 10 macros) | run 5 |
 | dec_clk insertion delay | at most 595 ps | not measured yet | |
 | Clock skew across the hierarchy | at most 100 ps | not measured yet | |
 | Static IR drop | 0.5% engine, 2.5% top | not measured yet | |
@@ -80,6 +81,11 @@ floorplan check, and runs the early constraint checks of both levels.
 
 The build folder is `build/`. Each stage saves a database and is redone only when
 the content of its inputs changes.
+
+Generated files are committed with their generators: the cases in `tests/cases`
+come from `model/gen_cases.py`, and the pictures in `doc/images` from
+`make engine-image` (the placed engine) and `make top-image` (the top after global
+route).
 
 ## Documents
 
