@@ -348,7 +348,10 @@ Because of that bound, the table's wait for a busy bank port is never taken,
 and no input can reach it. The mutant check simulates the RTL without its
 assertions, so a mutant in the wait logic survives (see Verification).
 ``PCT_DEPTH`` is set within its range after the first synthesis, to bring the
-engine's placed count nearest 24,000 cells with its hold buffers.
+engine's placed count nearest 24,000 cells with its hold buffers. The first
+placement held 23,069 cells, and a trial clock tree with hold repair brought
+the engine to 26,463 (run 6 in Runs). Each entry costs about 500 cells, so the
+smallest depth is nearest the target, and ``PCT_DEPTH`` stays at 6.
 
 
 Decoding outcomes

@@ -72,6 +72,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - not run
      - 8,162 (synthesized)
      - not recorded
+   * - 6
+     - engine, ``e8424bd`` with trial clock tree scripts
+     - clock tree
+     - +49.6
+     - 0
+     - +4.7 (FF)
+     - not run
+     - not run
+     - 26,463
+     - 4,317.0
 
 Records
 =======
@@ -79,3 +89,10 @@ Records
 - Engine placement at full size (runs 1 and 2)
 - Engine congestion at the banks (runs 2 and 3)
 - Top counters and reset (runs 4 and 5)
+
+Run 6 is a trial of the engine's clock tree. Its tree took M5 wire estimates and
+BUFx12 buffers, with the bank clock pins hung on the register tree after CTS.
+Insertion at SS was 258 to 291 ps (mean 276 ps) with 32.8 ps of skew, inside
+the engine's budget of about 340 ps, and hold repair added 1,890 delay cells.
+Its scripts are still being written, so the run is not reproducible from a
+commit yet.
