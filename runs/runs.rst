@@ -82,6 +82,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - not run
      - 26,463
      - 4,317.0
+   * - 7
+     - top, ``9c3195e``
+     - global route
+     - +74.4
+     - 0
+     - not run
+     - 0
+     - not run
+     - 8,640
+     - 1,370.0
 
 Records
 =======
@@ -89,6 +99,11 @@ Records
 - Engine placement at full size (runs 1 and 2)
 - Engine congestion at the banks (runs 2 and 3)
 - Top counters and reset (runs 4 and 5)
+
+Run 7 repeats the top through global route after the scan stage kept both
+stages of every pointer synchronizer off the chains (2,096 scan flops in chains
+of 463, 544, 544 and 545). Its worst path after placement is +46.7 ps, and the
+top floorplan check passes on its placed database.
 
 Run 6 is a trial of the engine's clock tree. Its tree took M5 wire estimates and
 BUFx12 buffers, with the bank clock pins hung on the register tree after CTS.

@@ -26,11 +26,11 @@ work. The figures below come from the runs listed in [runs/runs.rst](runs/runs.r
 | Mutants, engine | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` |
 | Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | Engine setup slack, placed, SS, ideal clocks | at least 0 before routing | +92.9 ps | run 3 |
-| Top setup slack, global route, SS, ideal clocks, early engine views | at least 0 | +78.9 ps | run 5 |
-| Top global route overflow | 0 | 0 | run 5 |
+| Top setup slack, global route, SS, ideal clocks, early engine views | at least 0 | +74.4 ps | run 7 |
+| Top global route overflow | 0 | 0 | run 7 |
 | Engine utilization at floorplan | 52% | 52.2% | run 3 |
 | Engine trial global route overflow | 0 | 44 | run 3 |
-| Top channels | at most 12 um | largest free square 12.0 um | run 5 |
+| Top channels | at most 12 um | largest free square 12.0 um | run 7 |
 | SLVT share | at most 28% of cells | 0% at both levels | report stage |
 | Engine cells (plan's estimate 24,000) | planned size | 22,941 synthesized, 23,069 placed | run 3 |
 | Top cells (plan's estimate 14,000) | planned size | 8,162 synthesized (with the 10 macros) | run 5 |
