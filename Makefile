@@ -82,7 +82,7 @@ check-floorplan: $(if $(filter build/zipper_engine/place/place.odb,$(ENGINE_CHEC
 engine-image: $(zipper_engine_place_DONE)
 	FLOW_DESIGN=zipper_engine $(OPENROAD) flow/common/image.tcl
 
-# Continuous integration: function checks at both levels, the engine through placement with
+# Continuous integration: function checks with coverage at both levels, the engine through placement with
 # its floorplan check, and early constraint checks at both levels. The floorplan check reads
 # the legalized database, because cells inserted during global placement may still overlap
 # the bank keep-outs there.
@@ -90,8 +90,8 @@ CI_JOBS ?= 8
 
 ci:
 	@echo "ci: function checks"
-	signoff run signoff/zipper_engine.toml --only lock,design,bench,mutants --out build/ci/engine_function -j $(CI_JOBS)
-	signoff run signoff/zipper_decoder.toml --only lock,design,bench,mutants --out build/ci/decoder_function -j $(CI_JOBS)
+	signoff run signoff/zipper_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/engine_function -j $(CI_JOBS)
+	signoff run signoff/zipper_decoder.toml --only lock,design,bench,coverage,mutants --out build/ci/decoder_function -j $(CI_JOBS)
 	@echo "ci: engine flow through placement"
 	$(MAKE) engine-place check-floorplan
 	signoff run signoff/zipper_engine.toml --early build/zipper_engine/place/place.odb --out build/ci/engine_early -j $(CI_JOBS)

@@ -23,6 +23,8 @@ work. The figures below come from the runs listed in [runs/runs.rst](runs/runs.r
 | Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top bench, workload run |
 | Engine benches (8 runs) | all pass | pass | `signoff --only design,bench` |
 | Top benches (8 runs) | all pass | pass | `signoff --only design,bench` |
+| Coverage, engine | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
+| Coverage, top | 90% of lines and branches | 100% and 99.3% | `signoff --only coverage` |
 | Mutants, engine | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` |
 | Mutants, top | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | Engine setup slack, placed, SS, ideal clocks | at least 0 before routing | +92.9 ps | run 3 |
@@ -66,7 +68,7 @@ The project needs these installed tools, used in place:
 ## Running it
 
 The test command is `make ci`. It runs the function checks (lock, design,
-benches and mutants) at both levels, takes the engine through placement with its
+benches, coverage and mutants) at both levels, takes the engine through placement with its
 floorplan check, and runs the early constraint checks of both levels.
 
 | Command | What it does |
