@@ -973,16 +973,17 @@ location, one clock domain each, with at most 1,000 flops per chain.
        engine, 806 or 807 a chain
    * - ``[32]``
      - 1
-     - the top's ``dsp_clk`` flops, 470
+     - the top's ``dsp_clk`` flops, 463
    * - ``[35:33]``
      - 3
-     - the top's ``dec_clk`` flops, 1,640, 546 or 547 a chain
+     - the top's ``dec_clk`` flops, 1,633, 544 or 545 a chain
 
 Wide registers that load only with a valid row are gated with ``ICGx1``
 cells behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``. The
-reset synchronizers and the first stage of each pointer synchronizer are not
-scan flops, so no chain holds a flop that samples the other domain. The second
-stage of each pointer synchronizer is a scan flop on its own domain's chain.
+reset synchronizers and both stages of each pointer synchronizer are not scan
+flops, so no chain holds a synchronizer flop. The scan stage finds a pointer
+synchronizer's second stage by following its first stage, because flattening
+names the second stage after the signal it drives.
 The RTL ties ``scan_out`` to 0, and the flow stitches the chains.
 
 
@@ -1230,9 +1231,10 @@ holds the clock trunk and the reset pipeline.
 The top's current synthesis, with the split counters and the registered resets
 (run 5 in Runs), maps 8,162 cells, of which six are the FIFO macros and four
 the engines, against a first estimate of 14,000 cells for the top's own logic.
-It has 2,132 flops. The 2,110 scan flops are on the chains of the placed top,
-470 on ``dsp_clk`` and 1,640 on ``dec_clk``. The other 22 are the reset
-synchronizers and the first stages of the pointer synchronizers. The difference
+It has 2,132 flops. The 2,096 scan flops are on the chains of the placed top
+(run 7), 463 on ``dsp_clk`` and 1,633 on ``dec_clk``. The other 36 are the
+eight reset synchronizer flops and both stages of the two 7-bit pointer
+synchronizers. The difference
 from the estimate is that the top holds no logic beyond the FIFO, marking,
 configuration, counters, status and egress.
 
