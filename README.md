@@ -52,8 +52,16 @@ mutants, the Murphi models of the window pipeline, the constraints of both
 levels and modes, and both levels through placement on their floorplans.
 
 Open: clock trees, routing, GDS and the full sign-off at both levels, the flat
-timing and correlation scripts, and RTL freeze. Each miss of a full sign-off run
-will stand in `signoff/pending` with its figure.
+timing and correlation scripts, and RTL freeze. A trial global route of the
+placed engine still overflows at the bank rows (44 before the clock tree, more
+once hold buffers are added), so the engine is not routed yet. The open items
+stand in `signoff/pending` with their figures, and each miss of a full sign-off
+run will join them.
+
+The locked planned sizes (48,000 cells for the engine and 28,000 for the top)
+are twice the requirements' estimates of 24,000 and 14,000. The size check is
+judged against the locked figures, so it is looser than intended, and the
+synthesized counts are given beside the estimates instead.
 
 ## Tools
 
