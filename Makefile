@@ -72,6 +72,9 @@ endef
 ENGINE_RTL := $(sort $(wildcard rtl/engine/*.sv rtl/common/*.sv))
 $(eval $(call level,zipper_engine,engine,$(ENGINE_RTL)))
 
+# Engine clock tree, routing, ECO, finishing and views
+include flow/zipper_engine/back.mk
+
 # Floorplan and scan targets of the placed engine
 ENGINE_CHECK_DB ?= build/zipper_engine/place/place.odb
 

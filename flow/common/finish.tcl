@@ -1,0 +1,46 @@
+# Fill and hand-off files
+
+source flow/common/open.tcl
+source flow/common/backend.tcl
+set out [stage_dir final]
+read_corners
+read_stage eco
+set_layers
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+
+# Fill every free site with plain fillers. Decap cells carry M1 and could break spacing to
+# the routed wires.
+filler_placement [list FILLER$tech(primary_suffix) FILLERxp5$tech(primary_suffix)]
+global_connect
+check_placement -verbose
+
+# Save before extraction, which drops the router's patches
+write_stage final
+write_def $out/final.def
+
+# Write the netlist without taps and fillers
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE" && [$master getName] ni $physical} {
+        lappend physical [$master getName]
+    }
+}
+write_verilog -remove_cells $physical $out/final.v
+
+# Stream the layout with the kit's cells. The window banks have no layout and stay empty.
+# KLayout finds the LEFs relative to the DEF's folder.
+set lefs [concat $tech(tech_lef) $tech(cell_lefs) $tech(macro_lefs)]
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $tech(platform)/KLayout/asap7.lyt \
+    --output $out/final.lyt --lef-files {*}$lefs --reference-dir $out >@ stdout 2>@ stderr
+set ::env(GDS_ALLOW_EMPTY) {fakeregfile.*}
+exec klayout -zz -rd design_name=$top -rd in_def=$out/final.def -rd in_files=[join $tech(cell_gds)] \
+    -rd tech_file=$out/final.lyt -rd layer_map= -rd seal_file= -rd out_file=$out/final.gds \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+puts "final: wrote $out/final.gds"
+
+# Extract and time
+extract_corners $out/final.spef
+report_stage final
+report_paths final

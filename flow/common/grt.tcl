@@ -1,0 +1,45 @@
+# Global route and timing repair
+
+source flow/common/open.tcl
+source flow/common/backend.tcl
+set out [stage_dir grt]
+read_corners
+read_stage cts
+set_layers
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+set_place_dont_use
+unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# Reserve tracks for the detailed router. M2 and M3 carry the pin access and are the most used,
+# so they keep the kit's quarter. M4 and M5 are about a quarter used, so less is held back there.
+foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.15 M5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt routed
+
+# Repair slew, capacitance and timing on routed estimates
+repair_design
+repair_setup 10
+scan_enable free
+repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+scan_enable held
+
+# Legalize the repairs and route their nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# Check antennas
+check_antennas -report_file $out/antenna.rpt
+
+# Report and save
+report_stage grt
+report_paths grt
+write_stage grt
