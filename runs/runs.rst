@@ -92,6 +92,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - not run
      - 8,640
      - 1,370.0
+   * - 8
+     - engine, ``b51bd21``
+     - global route, repaired
+     - +6.5
+     - 0
+     - +1.3 (FF)
+     - 0
+     - not run
+     - 27,230
+     - 4,394.8
 
 Records
 =======
@@ -99,6 +109,7 @@ Records
 - Engine placement at full size (runs 1 and 2)
 - Engine congestion at the banks (runs 2 and 3)
 - Top counters and reset (runs 4 and 5)
+- Engine clock tree and global route (run 8)
 
 Run 7 repeats the top through global route after the scan stage kept both
 stages of every pointer synchronizer off the chains (2,096 scan flops in chains

@@ -13,8 +13,9 @@ partition `zipper_engine`, each with a 256-row window in eight SRAM macros.
 
 The design is not signed off. Both levels are synthesized at full size and placed
 on their designed floorplans, and the top is taken through global route with
-early engine views. The engine's clock tree, routing and sign-off are the next
-work. The figures below come from the runs listed in [runs/runs.rst](runs/runs.rst).
+early engine views. The engine has its clock tree and a global route with no
+overflow; its detailed routing, the top's clock tree and the sign-off runs are
+the next work. The figures below come from the runs listed in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -31,13 +32,14 @@ work. The figures below come from the runs listed in [runs/runs.rst](runs/runs.r
 | Top setup slack, global route, SS, ideal clocks, early engine views | at least 0 | +74.4 ps | run 7 |
 | Top global route overflow | 0 | 0 | run 7 |
 | Engine utilization at floorplan | 52% | 52.2% | run 3 |
-| Engine trial global route overflow | 0 | 44 | run 3 |
+| Engine global route overflow, after the clock tree | 0 | 0 | run 8 |
+| Engine setup and hold at global route, SS and FF, estimated parasitics | at least 0 | +6.5 ps and +1.3 ps | run 8 |
 | Top channels | at most 12 um | largest free square 12.0 um | run 7 |
 | SLVT share | at most 28% of cells | 0% at both levels | report stage |
 | Engine cells (plan's estimate 24,000) | planned size | 22,941 synthesized, 23,069 placed | run 3 |
 | Top cells (plan's estimate 14,000) | planned size | 8,162 synthesized (with the 10 macros) | run 5 |
-| dec_clk insertion delay | at most 595 ps | not measured yet | |
-| Clock skew across the hierarchy | at most 100 ps | not measured yet | |
+| dec_clk insertion delay | at most 595 ps (engine's share about 340 ps) | engine alone 237 to 308 ps at SS, top tree not built | run 8 |
+| Clock skew across the hierarchy | at most 100 ps | engine alone 70.9 ps at SS, hierarchy not measured | run 8 |
 | Static IR drop | 0.5% engine, 2.5% top | not measured yet | |
 | Setup and hold with extracted parasitics, both modes, SS and FF | no violation | not run yet | |
 | Pre-route R and C against extraction | within 5% | not run yet | |
@@ -52,9 +54,10 @@ mutants, the Murphi models of the window pipeline, the constraints of both
 levels and modes, and both levels through placement on their floorplans.
 
 Open: clock trees, routing, GDS and the full sign-off at both levels, the flat
-timing and correlation scripts, and RTL freeze. A trial global route of the
-placed engine still overflows at the bank rows (44 before the clock tree, more
-once hold buffers are added), so the engine is not routed yet. The open items
+timing and correlation scripts, and RTL freeze. The engine's global route
+reaches no overflow only with 50 congestion iterations, because every net to a
+bank runs in the channel beside it, and its detailed routing has not finished
+a run yet. The open items
 stand in `signoff/pending` with their figures, and each miss of a full sign-off
 run will join them.
 
