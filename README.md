@@ -15,7 +15,7 @@ The design is not signed off. Both levels are synthesized at full size and place
 on their designed floorplans, and the top is taken through global route with
 early engine views. The engine has its clock tree and a global route with no
 overflow; its detailed routing, the top's clock tree and the sign-off runs are
-the next work. The figures below come from the runs listed in [runs/runs.rst](runs/runs.rst).
+the next work. The layout figures below come from the runs listed in [runs/runs.rst](runs/runs.rst), each with its commit. The function figures (benches, coverage and mutants) come from `make ci` on a clean checkout of commit 55d308f, which passed in 15 minutes.
 
 ## Targets and results
 
