@@ -51,6 +51,9 @@ overflow. Repair on the routed estimates then restored setup and hold::
 
 The worst setup path after repair ends at a bank's write port behind a hold
 buffer (``HB4xp67``), so hold repair on the bank inputs is what sets the margin.
-The insertion stays inside the engine's budget of about 340 ps. Detailed
-routing, the sign-off run, extraction and the fast-corner figures with real
-parasitics were not finished in this run.
+The insertion stays inside the engine's budget of about 340 ps.
+
+A detailed route of this database on 8 threads left 11,121 violations after
+its first pass, 2,000 after the first optimization iteration and 1,533 after
+the second, about 80 minutes in all, and was stopped there. The sign-off run,
+extraction and the fast-corner figures with real parasitics were not run.
