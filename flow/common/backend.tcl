@@ -51,7 +51,7 @@ proc repair_setup {margin} {
     foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
         lassign $entry slack name cell
         regsub {_SL$} $cell _L lvt
-        replace_cell $name [get_lib_cells */$lvt]
+        replace_cell $name [lindex [get_lib_cells */$lvt] 0]
     }
     puts "flow: returned $excess SLVT cells to LVT"
 }

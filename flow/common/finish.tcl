@@ -9,9 +9,17 @@ set_layers
 set ::clock_tree_built 1
 read_constraints $sdc_flow
 
-# Fill every free site with plain fillers. Decap cells carry M1 and could break spacing to
-# the routed wires.
-filler_placement [list FILLER$tech(primary_suffix) FILLERxp5$tech(primary_suffix)]
+# Fill every free site with plain fillers of every threshold flavour, so that each gap gets
+# the implant of its neighbours. Decap cells carry M1 and could break spacing to the routed wires.
+set fillers {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[string match FILLER* [$master getName]]} {
+            lappend fillers [$master getName]
+        }
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -29,13 +37,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 write_verilog -remove_cells $physical $out/final.v
 
-# Stream the layout with the kit's cells. The window banks have no layout and stay empty.
-# KLayout finds the LEFs relative to the DEF's folder.
+# Stream the layout with the kit's cells, whose layouts lie beside their LEFs. The window banks
+# have no layout and stay empty. KLayout finds the LEFs relative to the DEF's folder.
+set layouts {}
+foreach lef $tech(cell_lefs) {
+    regsub {/lef/(.*)_1x_(\w+)\.lef$} $lef {/gds/\1_\2.gds} layout
+    lappend layouts $layout
+}
 set lefs [concat $tech(tech_lef) $tech(cell_lefs) $tech(macro_lefs)]
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $tech(platform)/KLayout/asap7.lyt \
     --output $out/final.lyt --lef-files {*}$lefs --reference-dir $out >@ stdout 2>@ stderr
 set ::env(GDS_ALLOW_EMPTY) {fakeregfile.*}
-exec klayout -zz -rd design_name=$top -rd in_def=$out/final.def -rd in_files=[join $tech(cell_gds)] \
+exec klayout -zz -rd design_name=$top -rd in_def=$out/final.def -rd in_files=[join $layouts] \
     -rd tech_file=$out/final.lyt -rd layer_map= -rd seal_file= -rd out_file=$out/final.gds \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "final: wrote $out/final.gds"

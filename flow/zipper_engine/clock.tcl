@@ -28,6 +28,9 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
 proc gated {inst} {
     while {1} {
         set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 1
+        }
         if {[llength [$net getBTerms]]} {
             return 0
         }
@@ -52,6 +55,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
     set registers 0
     foreach load [$output getITerms] {
         set master [[$load getInst] getMaster]

@@ -14,12 +14,20 @@ read_constraints $sdc_flow
 set_place_dont_use
 unset_dont_use {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
-# Find the misses on extracted parasitics
-set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-scan_enable free
-set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-scan_enable held
-puts [format "eco: worst setup %.1f ps at the slow corner, worst hold %.1f ps at the fast corner" $setup_worst $hold_worst]
+# Find the misses on extracted parasitics. The SPEF is read again each time, because a repair
+# puts estimates on the nets that it touches, and a threshold swap leaves the wires unchanged.
+proc misses {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build/route/route.spef
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    scan_enable free
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    scan_enable held
+    puts [format "eco: worst setup %.1f ps at the slow corner, worst hold %.1f ps at the fast corner" $setup $hold]
+    return [list $setup $hold]
+}
+lassign [misses] setup_worst hold_worst
 
 if {$setup_worst >= 0 && $hold_worst >= 0} {
     puts "eco: nothing to mend, the routed database passes unchanged"
@@ -29,36 +37,76 @@ if {$setup_worst >= 0 && $hold_worst >= 0} {
     return
 }
 
-# Note each cell's master and place, and lock the cells so that only new and resized ones move
+# Note each cell's footprint: its master without the threshold flavour, place and connections
+proc footprint {inst} {
+    regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} cell
+    set connections [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }]
+    return [list $cell {*}[$inst getLocation] $connections]
+}
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
+    dict set before [$inst getName] [footprint $inst]
 }
 
-# Mend setup, then hold with the shift paths included
+# Mend setup by threshold swaps alone, from RVT to LVT and from LVT to SLVT, on the cells of the
+# worst path nearest its end. A swap keeps every pin in place, so the routing stands, while a
+# full detailed route of this block takes over two hours. Delay cells and registers keep their
+# flavour, because a faster delay cell breaks the hold that it was put in for.
+set faster {_R _L _L _SL}
 global_route -start_incremental
-if {$setup_worst < 0} {
-    repair_setup 5
+for {set round 0} {$round < 40 && $setup_worst < 5} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -scenes slow] 0]
+    set swap {}
+    foreach pin [[$path path] pins] {
+        if {[sta::is_clock $pin]} {
+            continue
+        }
+        set inst [$pin instance]
+        set cell [get_property $inst ref_name]
+        if {[regexp {^(HB|SDF|DFF|ICG|fake)} $cell]} {
+            continue
+        }
+        if {[regexp {^(.*_ASAP7_75t)(_[A-Z]+)$} $cell -> base flavour] && [dict exists $faster $flavour]} {
+            set swap [list [get_full_name $inst] $base[dict get $faster $flavour]]
+        }
+    }
+    if {$swap eq ""} {
+        break
+    }
+    lassign $swap name cell
+    puts "eco: $name to $cell"
+    replace_cell $name [lindex [get_lib_cells */$cell] 0]
+    set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 }
-scan_enable free
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-scan_enable held
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
+lassign [misses] setup_worst hold_worst
+
+# Mend hold with delay cells, with only new cells free to move
+if {$hold_worst < 0} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    scan_enable free
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+    scan_enable held
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
     }
 }
 
-# Reroute every net whose pins changed or moved
+# Reroute every net whose pins changed, moved or were swapped
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -68,15 +116,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# The incremental global route removes the wires of every net whose cells changed, threshold
+# swaps included, so it closes only when nets must be rerouted.
+set markers 0
+if {[llength $touched]} {
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    global_route -end_incremental
+    puts "eco: rerouting [llength $touched] nets"
+    detailed_route -output_drc $out/drc.rpt -verbose 1
+    set markers [drt::detailed_route_num_drvs]
 }
-puts "eco: rerouting [llength $touched] nets"
-global_route -end_incremental
-detailed_route -output_drc $out/drc.rpt -verbose 1
-set markers [drt::detailed_route_num_drvs]
 
 # Save before extraction, then time
 write_stage eco
