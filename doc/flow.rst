@@ -77,12 +77,17 @@ folder. The make targets are ``engine-STAGE`` for ``zipper_engine`` and
        top
 
 The top has no ECO file yet and runs the engine's
-(``flow/zipper_engine/eco.tcl``). The ECO swaps threshold flavours for setup,
-which needs no new wires, and adds delay cells for hold with every other cell
-locked. It then takes up the wires of each net whose pins changed and routes
-them again, with every other net's guides and wires in place. When the router
-stops with DRT-1231 (a pin without an access point, seen at two register
-inputs beside new delay cells in engine run 12), the ECO takes up that pin's
+(``flow/zipper_engine/eco.tcl``). The ECO mends setup and then hold by
+threshold swaps, which keep every pin in place and need no new wires. A setup
+swap goes towards SLVT from the end of the worst path and is kept only while
+the hold slack through the cell stays at 2 ps or better. A hold swap goes
+towards RVT on the data cells of the worst hold path, the launching register
+included, and is kept only while the setup slack through the cell stays at
+5 ps or better. What the swaps leave is repaired with delay cells, with every
+other cell locked. The ECO then takes up the wires of each net whose pins
+changed and routes them again, with every other net's guides and wires in
+place. When the router stops with DRT-1231 (a pin without an access point,
+seen at two register inputs in engine run 12), the ECO takes up that pin's
 net as well and routes again, at most three times.
 
 Each stage is done when its stamp exists. The stamp is named

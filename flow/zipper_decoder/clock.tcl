@@ -634,9 +634,71 @@ proc balance_leaves {clock} {
 balance_leaves $clock_port
 balance_leaves dsp_clk
 
-# Hang each FIFO clock pin on a buffer of its own beside the macro, once the leaves are balanced,
-# so that it follows its leaf's delay stages. It is fed from the same net as the
-# nearest leaf of its clock, as the engine does with its banks
+# Hang each dec_clk port register that stands far from the top's mean on a nearby free leaf
+# whose arrival is near the mean. The leaf balancing cannot bring every west leaf in, and in
+# run 17 three reset synchronizers there sat up to 66 ps after the mean against 47 ps.
+lassign [leaf_arrivals $clock_port] engine_arrival top_mean leaf_means
+set arrival [dict create]
+set clock_pins [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies] $clock_port] {
+    if {[dict exists $corners slow]} {
+        dict set arrival [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+        dict set clock_pins [get_full_name $pin] $pin
+    }
+}
+set candidates {}
+dict for {name mean} $leaf_means {
+    set leaf [$block findInst $name]
+    if {$leaf ne "NULL" && [[$leaf getMaster] getName] eq $tree_buffer && ![gated $leaf]
+            && abs($mean - $top_mean) <= $port_leaf_tolerance} {
+        lappend candidates $leaf
+    }
+}
+foreach name [port_registers] {
+    if {![dict exists $arrival $name] || abs([dict get $arrival $name] - $top_mean) <= $port_tolerance} {
+        continue
+    }
+    set pin [dict get $clock_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm [lindex [split $name /] end]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tree_buffer || [gated [$driver getInst]]} {
+        puts "clock: $name stays, its clock comes through a gate"
+        continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest NULL
+    set distance [expr {$register_distance * $dbu}]
+    foreach leaf $candidates {
+        set leaf_box [$leaf getBBox]
+        set here [expr {abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x) + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y)}]
+        if {$here < $distance} {
+            set distance $here
+            set nearest $leaf
+        }
+    }
+    if {$nearest eq "NULL"} {
+        puts [format "clock: %s stays %.1f ps from the mean, no leaf near the mean within %.0f um" $name \
+            [expr {[dict get $arrival $name] - $top_mean}] $register_distance]
+        continue
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts [format "clock: %s, %.1f ps from the mean, moved to leaf %s at %.1f ps, %.1f um away" $name \
+        [expr {[dict get $arrival $name] - $top_mean}] [$nearest getName] [dict get $leaf_means [$nearest getName]] \
+        [expr {$distance / double($dbu)}]]
+}
+
+# Hang each FIFO clock pin on a buffer of its own, once the leaves are balanced, so that it
+# follows its leaf's delay stages. It is fed from the same net as the nearest leaf of its clock,
+# as the engine does with its banks, and stands beside that leaf. In run 17 the buffers stood
+# beside the macros, up to 79 um of wire from the leaf's net, whose load then made the leaves
+# and the read clocks late (640 ps).
 set master [[ord::get_db] findMaster $tree_buffer]
 foreach entry $fifos {
     lassign $entry iterm clock
@@ -656,12 +718,8 @@ foreach entry $fifos {
     set macro [$iterm getInst]
     set name [string map {. _} [$macro getName]]_[[$iterm getMTerm] getName]
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    set box [$macro getBBox]
-    if {$x <= [$box xMin]} {
-        $buffer setLocation [expr {$x - 2 * $dbu - [$master getWidth]}] $y
-    } else {
-        $buffer setLocation [expr {$x + 2 * $dbu}] $y
-    }
+    set leaf_box [$nearest getBBox]
+    $buffer setLocation [$leaf_box xMax] [$leaf_box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     set net [odb::dbNet_create $block $name]
@@ -672,6 +730,7 @@ foreach entry $fifos {
         [expr {$distance / double($dbu)}]]
 }
 
+detailed_placement
 lassign [arrivals] engine_arrival means top_min top_max
 puts [format "clock: top registers from %.1f to %.1f ps, engine registers at %.1f ps mean" $top_min $top_max \
     [expr {$engine_arrival + $engine_insertion}]]

@@ -108,6 +108,11 @@ set tap_tolerance 10.0
 set leaf_tolerance 10.0
 set leaf_rounds_max 6
 set register_distance 30.0
+# A port register further than port_tolerance from the top's mean moves to a leaf within
+# port_leaf_tolerance of it, which leaves room under sign-off's 47 ps (5% of the period) for the
+# change from global-route estimates to extraction.
+set port_tolerance 30.0
+set port_leaf_tolerance 15.0
 # The top's registers and the egress registers are aimed at the engines' register mean, so that
 # every dec_clk register stays within 100 ps of every other and the egress registers stay near
 # the top's own mean. The top's deepest region tree (the east column, about 330 ps below its tap)

@@ -20,6 +20,7 @@ proc misses {} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::build/route/route.spef
     }
+    scan_enable held
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
     scan_enable free
     set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
@@ -76,39 +77,123 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [footprint $inst]
 }
 
-# Mend setup by threshold swaps alone, from RVT to LVT and from LVT to SLVT, on the cells of the
-# worst path nearest its end. A swap keeps every pin in place, so the routing stands, while a
-# full detailed route of this block takes over two hours. Delay cells and registers keep their
-# flavour, because a faster delay cell breaks the hold that it was put in for.
+# Worst path of one check over every path group, and the worst slack of the paths through a cell.
+# Setup is read in functional mode and hold with the scan enable free, as in the stage reports.
+proc worst_path {side corner limit} {
+    scan_enable [expr {$side eq "min" ? "free" : "held"}]
+    return [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack \
+        -slack_max $limit -group_path_count 1 -endpoint_path_count 1] 0]
+}
+proc cell_slack {inst side} {
+    scan_enable [expr {$side eq "min" ? "free" : "held"}]
+    set slack 1e30
+    foreach pin [get_pins -of_objects $inst] {
+        set value [get_property $pin slack_$side]
+        if {[string is double -strict $value]} {
+            set slack [expr {min($slack, $value)}]
+        }
+    }
+    return $slack
+}
+
+# Swap a cell to the next threshold flavour in a map, keeping the swap only while the other
+# check through the cell stays at its floor. Returns 1 when the swap was kept.
+proc swap_flavour {inst map other floor} {
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(.*_ASAP7_75t)(_[A-Z]+)$} $cell -> base flavour] || ![dict exists $map $flavour]} {
+        return 0
+    }
+    set before [cell_slack $inst $other]
+    set name [get_full_name $inst]
+    replace_cell $name [lindex [get_lib_cells */$base[dict get $map $flavour]] 0]
+    set after [cell_slack $inst $other]
+    if {$after < min($floor, $before)} {
+        replace_cell $name [lindex [get_lib_cells */$cell] 0]
+        return 0
+    }
+    puts [format "eco: %s from %s to %s (%s slack through it %.1f to %.1f ps)" \
+        $name $cell [get_property $inst ref_name] [expr {$other eq "max" ? "setup" : "hold"}] $before $after]
+    return 1
+}
+
+# Mend setup and then hold by threshold swaps alone, which keep every pin in place, so the
+# routing stands, while a full detailed route of this block takes over two hours. Setup swaps
+# go towards SLVT from the end of the worst path, and skip registers, clock gates and delay
+# cells. Hold swaps go towards RVT on the data cells of the worst hold path, the launching
+# register included, but never on the capturing register, whose hold time would change.
+set setup_target 5.0
+set hold_target 2.0
 set faster {_R _L _L _SL}
-global_route -start_incremental
-for {set round 0} {$round < 40 && $setup_worst < 5} {incr round} {
-    set path [lindex [find_timing_paths -path_delay max -scenes slow] 0]
-    set swap {}
+set slower {_SL _L _L _R}
+set skipped {}
+for {set round 0} {$round < 100} {incr round} {
+    set path [worst_path max slow $setup_target]
+    if {$path eq ""} {
+        break
+    }
+    set swapped 0
+    foreach pin [lreverse [[$path path] pins]] {
+        if {[sta::is_clock $pin]} {
+            continue
+        }
+        set inst [$pin instance]
+        if {[regexp {^(HB|SDF|DFF|ICG|fake)} [get_property $inst ref_name]] || [get_full_name $inst] in $skipped} {
+            continue
+        }
+        if {[swap_flavour $inst $faster min $hold_target]} {
+            set swapped 1
+            break
+        }
+        lappend skipped [get_full_name $inst]
+    }
+    if {!$swapped} {
+        puts "eco: no cell left to swap on the worst setup path to [get_full_name [get_property $path endpoint]]"
+        break
+    }
+}
+set stuck {}
+for {set round 0} {$round < 200} {incr round} {
+    set path ""
+    scan_enable free
+    foreach candidate [find_timing_paths -path_delay min -scenes fast -sort_by_slack \
+            -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
+        if {[get_full_name [get_property $candidate endpoint]] ni $stuck} {
+            set path $candidate
+            break
+        }
+    }
+    if {$path eq ""} {
+        break
+    }
+    set endpoint [get_property $path endpoint]
+    set capture [get_full_name [$endpoint instance]]
+    set swapped 0
     foreach pin [[$path path] pins] {
         if {[sta::is_clock $pin]} {
             continue
         }
         set inst [$pin instance]
-        set cell [get_property $inst ref_name]
-        if {[regexp {^(HB|SDF|DFF|ICG|fake)} $cell]} {
+        if {[get_full_name $inst] eq $capture || [regexp {^(ICG|fake)} [get_property $inst ref_name]]} {
             continue
         }
-        if {[regexp {^(.*_ASAP7_75t)(_[A-Z]+)$} $cell -> base flavour] && [dict exists $faster $flavour]} {
-            set swap [list [get_full_name $inst] $base[dict get $faster $flavour]]
+        if {[swap_flavour $inst $slower max $setup_target]} {
+            set swapped 1
+            break
         }
     }
-    if {$swap eq ""} {
-        break
+    if {!$swapped} {
+        puts "eco: no data cell left to swap on the worst hold path to [get_full_name $endpoint]"
+        lappend stuck [get_full_name $endpoint]
     }
-    lassign $swap name cell
-    puts "eco: $name to $cell"
-    replace_cell $name [lindex [get_lib_cells */$cell] 0]
-    set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 }
+
 lassign [misses] setup_worst hold_worst
 
-# Mend hold with delay cells, with only new cells free to move
+# Mend the hold that swaps left with delay cells, with only new cells free to move. The
+# incremental global route starts here, after the swaps, so that it leaves their nets alone.
+if {$hold_worst < 0 || [llength $marked]} {
+    global_route -start_incremental
+}
 if {$hold_worst < 0} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -116,7 +201,7 @@ if {$hold_worst < 0} {
         }
     }
     scan_enable free
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+    repair_timing -hold -hold_margin $hold_target -max_buffer_percent 10
     scan_enable held
     detailed_placement
     foreach inst [$block getInsts] {
@@ -126,7 +211,7 @@ if {$hold_worst < 0} {
     }
 }
 
-# Reroute every net whose pins changed, moved or were swapped, and the nets with markers
+# Reroute every net whose pins changed or moved, and the nets with markers
 set touched $marked
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -140,8 +225,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The incremental global route removes the wires of every net whose cells changed, threshold
-# swaps included, so it closes only when nets must be rerouted.
 set markers 0
 if {[llength $touched]} {
     foreach net $touched {
