@@ -152,6 +152,7 @@ for {set round 0} {$round < 100} {incr round} {
     }
 }
 set stuck {}
+set stuck_pins {}
 for {set round 0} {$round < 200} {incr round} {
     set path ""
     scan_enable free
@@ -184,6 +185,78 @@ for {set round 0} {$round < 200} {incr round} {
     if {!$swapped} {
         puts "eco: no data cell left to swap on the worst hold path to [get_full_name $endpoint]"
         lappend stuck [get_full_name $endpoint]
+        lappend stuck_pins $endpoint
+    }
+}
+
+# An endpoint that no data cell can mend is fed straight from a register, as from one pre-start
+# flag to the next in run 12. Delay the launching register's leaf buffer towards RVT, or else
+# speed the capturing register's leaf towards SLVT. Either moves every register on that leaf,
+# so the swap is kept only while setup holds and no other endpoint falls under the hold target.
+proc worst_now {side corner} {
+    scan_enable [expr {$side eq "min" ? "free" : "held"}]
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+proc hold_failures {limit} {
+    scan_enable free
+    return [lmap path [find_timing_paths -path_delay min -scenes fast -slack_max $limit \
+        -group_path_count 10000 -endpoint_path_count 1] {get_full_name [get_property $path endpoint]}]
+}
+proc leaf_of {inst} {
+    foreach pin [get_pins -of_objects $inst] {
+        if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+            foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                return [$driver instance]
+            }
+        }
+    }
+    return ""
+}
+foreach pin $stuck_pins {
+    set name [get_full_name $pin]
+    scan_enable free
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -to $pin] 0]
+    set slack [get_property $path slack]
+    if {$slack >= $hold_target} {
+        continue
+    }
+    set launch [leaf_of [[get_property $path startpoint] instance]]
+    set capture [leaf_of [[get_property $path endpoint] instance]]
+    set failures [hold_failures $hold_target]
+    set setup_before [worst_now max slow]
+    set mended 0
+    foreach {leaf map} [list $launch $slower $capture $faster] {
+        if {$leaf eq ""} {
+            continue
+        }
+        set cell [get_property $leaf ref_name]
+        if {![regexp {^(.*_ASAP7_75t)(_[A-Z]+)$} $cell -> base flavour] || ![dict exists $map $flavour]} {
+            continue
+        }
+        set leaf_name [get_full_name $leaf]
+        replace_cell $leaf_name [lindex [get_lib_cells */$base[dict get $map $flavour]] 0]
+        scan_enable free
+        set after [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $pin] 0] slack]
+        set added 0
+        foreach failure [hold_failures $hold_target] {
+            if {$failure ni $failures} {
+                incr added
+            }
+        }
+        set setup_after [worst_now max slow]
+        if {$after <= $slack || $added || $setup_after < min($setup_target, $setup_before)} {
+            replace_cell $leaf_name [lindex [get_lib_cells */$cell] 0]
+            puts [format "eco: leaf %s kept as %s (hold at %s %.1f to %.1f ps, %d new hold failures, setup %.1f ps)" \
+                $leaf_name $cell $name $slack $after $added $setup_after]
+            continue
+        }
+        puts [format "eco: leaf %s from %s to %s (hold at %s %.1f to %.1f ps)" \
+            $leaf_name $cell [get_property $leaf ref_name] $name $slack $after]
+        set mended 1
+        break
+    }
+    if {!$mended} {
+        puts [format "eco: %s stays at %.1f ps of hold" $name $slack]
     }
 }
 
