@@ -83,8 +83,12 @@ swap goes towards SLVT from the end of the worst path and is kept only while
 the hold slack through the cell stays at 2 ps or better. A hold swap goes
 towards RVT on the data cells of the worst hold path, the launching register
 included, and is kept only while the setup slack through the cell stays at
-5 ps or better. What the swaps leave is repaired with delay cells, with every
-other cell locked. The ECO then takes up the wires of each net whose pins
+5 ps or better. A hold path that runs straight from one register to the next
+has no data cell to swap, so the ECO swaps the leaf buffer that clocks the
+launching register towards RVT, or else the capturing register's leaf towards
+SLVT, and keeps that swap only while setup holds and no other endpoint falls
+under the hold target. What the swaps leave is repaired with delay cells, with
+every other cell locked. The ECO then takes up the wires of each net whose pins
 changed and routes them again, with every other net's guides and wires in
 place. When the router stops with DRT-1231 (a pin without an access point,
 seen at two register inputs in engine run 12), the ECO takes up that pin's

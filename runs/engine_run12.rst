@@ -1,6 +1,6 @@
-========================================================
-Engine run 12, through detailed route and two ECO starts
-========================================================
+=================================================
+Engine run 12, through detailed route and its ECO
+=================================================
 
 Run 12 batches the engine changes that the top's first sign-off called for. It
 reached global route with the flow of ``2e3c3ee`` and was not routed in detail.
@@ -109,4 +109,58 @@ attempt, with those two nets taken up, left 3,008 violations after its first
 pass and was stopped in its second iteration to end the session, so whether
 it routes is not known, and engine run 12 has no ECO, finished database or
 views yet.
+
+The ECO by threshold swaps
+==========================
+
+Both starts spent over an hour in the router for 56 delay cells. Reading the
+paths showed that neither miss needed new cells. The -0.1 ps setup paths ran
+through a chain of RVT buffers to the bank write masks, and the first start had
+swapped a cell on an asynchronous path (``input267``) instead, because it took
+the first path that the timer returned rather than the worst. The hold misses
+were short register-to-register and register-to-bank paths with one or two
+LVT cells, or none.
+
+The third start swapped flavours on the worst paths and checked the other
+side's slack through each swapped cell. One setup swap (``_21075_``, OR2x2 to
+SLVT) and 25 hold swaps (flops and gates from LVT to RVT) left two endpoints at
+-2.9 ps, both fed straight from ``row_prestart[0][20]_reg``, and those took one
+delay cell and 7 nets to reroute. The router's first pass over the whole block
+still ended with 693 violations (254 M1 and 422 M2 spacing, the same classes as
+in the first two starts), so the markers do not come from the ECO's own nets.
+That start was stopped in its second iteration.
+
+The fourth start (``517fa20``) also swaps the launching register's leaf buffer
+for an endpoint that no data cell can mend::
+
+    eco: leaf clkbuf_leaf_12_dec_clk_regs from BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R (hold at row_prestart[0][16]_reg/SI -2.9 to 1.0 ps)
+    eco: leaf clkbuf_leaf_10_dec_clk_regs kept as BUFx12_ASAP7_75t_L (hold at row_prestart[0][24]_reg/D 1.5 to 5.7 ps, 3 new hold failures, setup 5.9 ps)
+    eco: worst setup 5.9 ps at the slow corner, worst hold 1.0 ps at the fast corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Detailed route
+     - ECO, fourth start
+   * - Setup at SS
+     - -0.1 ps, 4 endpoints
+     - +5.9 ps
+   * - Hold at FF
+     - -11.3 ps, 15 endpoints
+     - +1.0 ps
+   * - Cells swapped / added
+     - none
+     - 27 / 0
+   * - Nets rerouted
+     - none
+     - 0
+   * - Run time on 8 threads
+     - 9,775 s
+     - 902 s
+
+The swap loop takes about 25 s a swap, because the timer is updated twice for
+each, once with the scan enable held and once free. The router's spacing
+markers on a reread of the routed block are not explained, and an ECO that
+needs new cells still meets them.
 

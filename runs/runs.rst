@@ -205,7 +205,7 @@ Records
 - Engine routing and first sign-off (runs 9 and 10)
 - Top clock tree (trials ahead of run 11)
 - Top routing and sign-off (run 11)
-- Engine run 12, through detailed route and two ECO starts
+- Engine run 12, through detailed route and its ECO
 - Top clock plan (trials ahead of run 13)
 - Top run 13, through global route
 - Top run 14, through global route
