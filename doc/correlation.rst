@@ -297,5 +297,73 @@ before its ECO stage, which mended the one miss with a threshold swap.
 After the fit
 =============
 
-The same tables with the fitted estimates, and the stage WNS of both levels
-built on them, are added with the sign-off run.
+Engine run 12 is the first level built on the fitted estimates. ``make
+correlate-rc-engine`` on its finished database and extraction (the ECO swaps
+threshold flavours only, so its wires are those of detailed route) compares
+the committed estimate with a new fit to that run.
+
+.. list-table:: Engine, run 12 (``2e3c3ee``, ECO and finishing with ``517fa20``), 3,134 nets over 20 um, 166,256.2 um
+   :header-rows: 1
+   :widths: 8 8 11 8 10 10 8 10 10 8 9
+
+   * - Layer
+     - Nets
+     - Length (um)
+     - Share
+     - R est (ohm/um)
+     - R fit (ohm/um)
+     - R ratio
+     - C est (fF/um)
+     - C fit (fF/um)
+     - C ratio
+     - Within 5%
+   * - M2
+     - 2,914
+     - 18,365.2
+     - 11.0%
+     - 31.32
+     - 31.24
+     - 1.003
+     - 0.2043
+     - 0.2022
+     - 1.011
+     - yes
+   * - M3
+     - 3,134
+     - 59,910.6
+     - 36.0%
+     - 31.53
+     - 31.57
+     - 0.999
+     - 0.1604
+     - 0.1620
+     - 0.990
+     - yes
+   * - M4
+     - 2,937
+     - 41,571.1
+     - 25.0%
+     - 18.35
+     - 18.31
+     - 1.002
+     - 0.1978
+     - 0.1981
+     - 0.998
+     - yes
+   * - M5
+     - 1,939
+     - 46,409.3
+     - 27.9%
+     - 19.02
+     - 19.01
+     - 1.001
+     - 0.1800
+     - 0.1793
+     - 1.004
+     - yes
+
+Every engine layer is within 1.1% of its extraction, against 47.6% on M2
+before the fit. Per net, the estimated capacitance still spreads (5th and 95th
+percentiles 0.84 and 1.31 of extraction), since one value per layer cannot
+follow each net's neighbours. The top has not yet been finished on the fitted
+estimates, so its table after the fit is still open.

@@ -28,6 +28,21 @@ proc misses {} {
     puts [format "eco: worst setup %.1f ps at the slow corner, worst hold %.1f ps at the fast corner" $setup $hold]
     return [list $setup $hold]
 }
+
+# Pins over their slew limit at any corner
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin] && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 lassign [misses] setup_worst hold_worst
 
 # Collect the nets that the router's last markers name. In run 9 the router ended with two
@@ -55,7 +70,7 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "eco: [llength $marked] nets named in the router's markers"
 
-if {$setup_worst >= 0 && $hold_worst >= 0 && ![llength $marked]} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && ![llength $marked] && ![llength [slew_violators]]} {
     puts "eco: nothing to mend, the routed database passes unchanged"
     write_stage eco
     extract_corners $out/eco.spef
@@ -97,17 +112,21 @@ proc cell_slack {inst side} {
 }
 
 # Swap a cell to the next threshold flavour in a map, keeping the swap only while the other
-# check through the cell stays at its floor. Returns 1 when the swap was kept.
+# check through the cell stays at its floor and, for a slower cell, while no pin goes over its
+# slew limit. Returns 1 when the swap was kept.
 proc swap_flavour {inst map other floor} {
     set cell [get_property $inst ref_name]
     if {![regexp {^(.*_ASAP7_75t)(_[A-Z]+)$} $cell -> base flavour] || ![dict exists $map $flavour]} {
         return 0
     }
     set before [cell_slack $inst $other]
+    if {$other eq "max"} {
+        set slews [llength [slew_violators]]
+    }
     set name [get_full_name $inst]
     replace_cell $name [lindex [get_lib_cells */$base[dict get $map $flavour]] 0]
     set after [cell_slack $inst $other]
-    if {$after < min($floor, $before)} {
+    if {$after < min($floor, $before) || ($other eq "max" && [llength [slew_violators]] > $slews)} {
         replace_cell $name [lindex [get_lib_cells */$cell] 0]
         return 0
     }
@@ -125,6 +144,36 @@ set setup_target 5.0
 set hold_target 2.0
 set faster {_R _L _L _SL}
 set slower {_SL _L _L _R}
+
+# Mend slew first, by swapping the driver of each pin over its limit towards SLVT. Run 12's
+# detailed route left 22 pins up to 34 ps over 320 ps at SS on long nets of RVT buffers.
+set tried {}
+for {set round 0} {$round < 100} {incr round} {
+    set swapped 0
+    foreach name [slew_violators] {
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"]
+        if {![llength $drivers]} {
+            puts "eco: $name is over its slew limit, and its driver is not a cell"
+            lappend tried $name
+            continue
+        }
+        set inst [[lindex $drivers 0] instance]
+        if {[get_full_name $inst] in $tried} {
+            continue
+        }
+        if {[swap_flavour $inst $faster min $hold_target]} {
+            set swapped 1
+        } else {
+            lappend tried [get_full_name $inst]
+        }
+    }
+    if {!$swapped} {
+        break
+    }
+}
+set left [slew_violators]
+puts "eco: [llength $left] pins over their slew limit after swaps[expr {[llength $left] ? ": [join $left {, }]" : ""}]"
+
 set skipped {}
 for {set round 0} {$round < 100} {incr round} {
     set path [worst_path max slow $setup_target]
