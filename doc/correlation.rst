@@ -367,3 +367,29 @@ before the fit. Per net, the estimated capacitance still spreads (5th and 95th
 percentiles 0.84 and 1.31 of extraction), since one value per layer cannot
 follow each net's neighbours. The top has not yet been finished on the fitted
 estimates, so its table after the fit is still open.
+
+``make correlate-wns-engine`` against engine run 12's sign-off run (setup
++5.9 ps at SS, whose verdict failed on IR drop and slew, not on timing):
+
+.. list-table:: Engine run 12, stage WNS and optimism against sign-off (ps)
+   :header-rows: 1
+
+   * - Stage
+     - WNS
+     - Optimism
+   * - placement
+     - +33.2
+     - 27.3
+   * - clock tree
+     - +35.8
+     - 29.9
+   * - global route
+     - +15.2
+     - 9.3
+   * - detailed route, not a target stage
+     - -0.1
+     - -6.0
+
+The engine meets both correlation targets on run 12. Its detailed route figure
+comes before the ECO, whose threshold swaps gave the +5.9 ps that sign-off
+read.

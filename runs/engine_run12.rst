@@ -164,3 +164,62 @@ each, once with the scan enable held and once free. The router's spacing
 markers on a reread of the routed block are not explained, and an ECO that
 needs new cells still meets them.
 
+That start left 22 pins over the 320 ps slew limit at SS, which detailed route
+had already left (the route stage's ``electrical.rpt`` lists the same pins).
+The fifth start (``1913163``) first swaps the driver of each such pin towards
+SLVT and holds the hold swaps to the slew limit. It mended 18 of them and left
+four, three of which hang on ``input268``, the scan enable's first buffer,
+whose long wires set the slew whatever the driver's flavour::
+
+    eco: 4 pins over their slew limit after swaps: place2980/A, place3153/A, place3154/A, place2497/A
+    eco: worst setup 5.9 ps at the slow corner, worst hold 1.0 ps at the fast corner
+
+Sign-off
+========
+
+``signoff run signoff/zipper_engine.toml -j 8`` on the finished database of the
+fifth start::
+
+    FAIL  electrical   7 of 13 items passed, 135 s
+            fail slew/func/SS: 4 pins over; worst place2980/A 0.3421 ns (at most 0.32), place3153/A 0.3335 ns (at most 0.32)
+    PASS  slack        48 of 48 items passed, 142 s
+    FAIL  ir           1 of 2 items passed, 707 s
+            fail drop/VSS: 0.56443 % (at most 0.5), 3.95 mV at place2810 (47.898, 34.02)
+    PASS  drc          3 of 3 items passed, 812 s
+    SIGNOFF FAIL zipper_engine (not signed off): 27 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - Run 12
+   * - Setup at SS / hold at FF
+     - +7.6 / +2.4 ps
+     - +5.9 / +1.0 ps
+   * - Insertion at SS (mean), skew
+     - 257.0 ps, 30.3 ps
+     - 267.6 ps, 44.1 ps
+   * - Port registers, farthest from the mean
+     - not recorded here
+     - 23.5 ps
+   * - Static IR drop, worst rail
+     - 0.42%
+     - 0.56% (VSS)
+   * - Slew over 320 ps at SS
+     - none
+     - 4 pins, up to 342.1 ps
+   * - Power at TT
+     - 86.3 mW
+     - 86.2 mW
+   * - Placed cells / cell area
+     - 27,136 / not recorded here
+     - 26,988 / 4,366.0 um2
+
+The IR drop and the four slew pins are the engine's open misses, listed with
+their figures in ``signoff/pending``. The IR drop rose from run 10 on the same
+grid and the same power, so its cause is where run 12's cells sit between the
+M5 straps, which was not studied further here. Both need a new engine route.
+LVS passes with every output port on its own driver, and the stage WNS meets
+the correlation target (Correlation Record, section After the fit).
+

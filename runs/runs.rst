@@ -135,15 +135,15 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 1,606.6
 
    * - 12
-     - engine, ``2e3c3ee`` (ECO with ``3b500ff``)
-     - detailed route, 0 markers; ECO stopped twice by DRT-1231
-     - -0.1 (detailed route)
-     - -0.3
-     - -11.3 (FF, detailed route)
+     - engine, ``2e3c3ee`` (ECO and finishing with ``1913163``)
+     - sign-off run, SIGNOFF FAIL on IR drop and slew
+     - +5.9
      - 0
-     - 0 router markers
-     - 26,981
-     - 4,365.6
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 26,988
+     - 4,366.0
    * - 13
      - top, ``0df2823`` with run 10's engine views
      - detailed route, iteration 11 (stopped with the session)
@@ -194,6 +194,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - not run
      - 10,884
      - 1,643.7
+   * - 18
+     - top, ``edc4e4c`` with views written from engine run 12's detailed route, 6 threads
+     - detailed route, iteration 2 (stopped for run 19)
+     - +19.9 (global route)
+     - 0
+     - +6.1 (FF, global route)
+     - 0
+     - 4,185 router violations after the first pass
+     - 10,898
+     - 1,645.2
 
 Records
 =======
@@ -212,6 +222,7 @@ Records
 - Top run 15, the third grid at global route
 - Top run 16, the leaf balancing without mixed buffers (in Top run 15)
 - Top run 17, on engine run 12's latencies
+- Top run 18, the FIFO clocks moved up
 
 Run 7 repeats the top through global route after the scan stage kept both
 stages of every pointer synchronizer off the chains (2,096 scan flops in chains

@@ -58,3 +58,6 @@ Detailed route started at global route's end on 6 threads. Its first pass took
 38 minutes and left 4,185 violations::
 
     [INFO DRT-0199]   Number of violations = 4185.
+
+It was stopped in its second iteration, once engine run 12's final views were
+ready, so that run 19 could build the top on them with the same flow.
