@@ -218,8 +218,13 @@ fifth start::
 
 The IR drop and the four slew pins are the engine's open misses, listed with
 their figures in ``signoff/pending``. The IR drop rose from run 10 on the same
-grid and the same power, so its cause is where run 12's cells sit between the
-M5 straps, which was not studied further here. Both need a new engine route.
+grid and the same power. Its worst nodes are all on one rail piece at
+y = 34.0 um, from x = 46.8 to 48.3 um, against the west side of
+``u_bank_g2_p1``. The piece is fed only from its west end, 0.7 um from the
+VSS strap at x = 46.128 um, because the next strap (49.104 um) lies over the
+bank's keep-out, and it holds that bank's clock buffer and ``place2810``.
+Everywhere else the drop stays under 2.5 mV (0.36%). Both misses need a new
+engine route.
 LVS passes with every output port on its own driver, and the stage WNS meets
 the correlation target (Correlation Record, section After the fit).
 
