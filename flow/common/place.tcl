@@ -72,7 +72,10 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup without SLVT
+# Repair setup without SLVT, with the scan enable held at 0. Left free, the scan enable's path to
+# every scan flop is timed at the functional period, and in top run 19 the repair took four
+# buffers out of its tree for that path, leaving 80 scan-enable pins on one buffer at 477 ps.
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup
 estimate_parasitics -placement
 

@@ -48,5 +48,8 @@ puts "place: moved $moved egress registers, inverters and port buffers against t
 # Build the scan enable's buffer tree with a third of the slew limit to spare. Timing holds
 # scan_en constant after placement, so the resizer never repairs its tree again, and run 11's
 # routed tree reached 363 ps at the egress scan-enable pins against 320 ps.
+# The estimate comes first: without it the repair timed wire load models and, in run 19, changed
+# nothing.
+estimate_parasitics -placement
 repair_design -slew_margin 33
 puts "place: repaired slew and capacitance with the scan enable free and a 33% slew margin"
