@@ -29,10 +29,10 @@ proc misses {} {
     return [list $setup $hold]
 }
 
-# Pins over their slew limit at any corner
-proc slew_violators {} {
+# Pins over their slew limit, or with the capacitance limit too, at any corner
+proc slew_violators {{checks -max_slew}} {
     sta::redirect_string_begin
-    report_check_types -max_slew -violators
+    report_check_types {*}$checks -violators
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text "\n"] {
@@ -112,26 +112,30 @@ proc cell_slack {inst side} {
 }
 
 # Swap a cell to the next threshold flavour in a map, keeping the swap only while the other
-# check through the cell stays at its floor and, for a slower cell, while no pin goes over its
-# slew limit. Returns 1 when the swap was kept.
+# check through the cell stays at its floor and no more pins break their slew or capacitance
+# limits. An SLVT cell can have a lower capacitance limit than its LVT twin: in top run 19 three
+# AOI21 cells swapped for slew broke it. Returns 1 when the swap was kept.
 proc swap_flavour {inst map other floor} {
     set cell [get_property $inst ref_name]
     if {![regexp {^(.*_ASAP7_75t)(_[A-Z]+)$} $cell -> base flavour] || ![dict exists $map $flavour]} {
         return 0
     }
     set before [cell_slack $inst $other]
-    if {$other eq "max"} {
-        set slews [llength [slew_violators]]
-    }
+    set limits [llength [slew_violators {-max_slew -max_capacitance}]]
     set name [get_full_name $inst]
     replace_cell $name [lindex [get_lib_cells */$base[dict get $map $flavour]] 0]
     set after [cell_slack $inst $other]
-    if {$after < min($floor, $before) || ($other eq "max" && [llength [slew_violators]] > $slews)} {
+    if {$after < min($floor, $before) || [llength [slew_violators {-max_slew -max_capacitance}]] > $limits} {
         replace_cell $name [lindex [get_lib_cells */$cell] 0]
         return 0
     }
-    puts [format "eco: %s from %s to %s (%s slack through it %.1f to %.1f ps)" \
-        $name $cell [get_property $inst ref_name] [expr {$other eq "max" ? "setup" : "hold"}] $before $after]
+    set check [expr {$other eq "max" ? "setup" : "hold"}]
+    if {$before < 1e20} {
+        puts [format "eco: %s from %s to %s (%s slack through it %.1f to %.1f ps)" $name $cell \
+            [get_property $inst ref_name] $check $before $after]
+    } else {
+        puts "eco: $name from $cell to [get_property $inst ref_name] (no $check path through it)"
+    }
     return 1
 }
 
