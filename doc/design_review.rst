@@ -217,10 +217,11 @@ C1 to C7 are open unless the last column names a fix that is in.
        leaves are balanced, so a read macro stays near its old leaf's latency,
        up to about 609 ps, over the 595 ps limit.
      - moderate
-     - The FIFO buffers are hung after the leaves are balanced. Run 17 still
-       read 639.8 ps at a FIFO read clock at global route, because each buffer
-       hangs on the input net of a west-band leaf that is itself 45 ps late.
-       Open.
+     - The FIFO buffers are hung after the leaves are balanced, and each
+       stands beside its leaf, so that its long wire no longer loads the
+       leaf's parent (run 17 read 639.8 ps at global route with the buffers
+       beside the macros). Flat timing of run 19 puts the latest read clock
+       at 555.4 ps at SS.
      - ``make flat-timing`` with the macro clock pins
    * - C4
      - A fall of ``dec_rst_n`` clears ``out_valid`` at any point in the cycle,

@@ -204,6 +204,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 4,185 router violations after the first pass
      - 10,898
      - 1,645.2
+   * - 19
+     - top, ``1913163`` with engine run 12
+     - sign-off run, SIGNOFF FAIL (electrical, levels, record; IR, gate-level runs and clock slew open)
+     - +22.0
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 in 136 of 680 windows
+     - 10,915
+     - 1,665.4
 
 Records
 =======
@@ -223,6 +233,7 @@ Records
 - Top run 16, the leaf balancing without mixed buffers (in Top run 15)
 - Top run 17, on engine run 12's latencies
 - Top run 18, the FIFO clocks moved up
+- Top run 19, the top on engine run 12's own views
 
 Run 7 repeats the top through global route after the scan stage kept both
 stages of every pointer synchronizer off the chains (2,096 scan flops in chains
