@@ -365,8 +365,7 @@ the committed estimate with a new fit to that run.
 Every engine layer is within 1.1% of its extraction, against 47.6% on M2
 before the fit. Per net, the estimated capacitance still spreads (5th and 95th
 percentiles 0.84 and 1.31 of extraction), since one value per layer cannot
-follow each net's neighbours. The top has not yet been finished on the fitted
-estimates, so its table after the fit is still open.
+follow each net's neighbours. The top's table follows below.
 
 ``make correlate-wns-engine`` against engine run 12's sign-off run (setup
 +5.9 ps at SS, whose verdict failed on IR drop and slew, not on timing):
@@ -393,3 +392,94 @@ estimates, so its table after the fit is still open.
 The engine meets both correlation targets on run 12. Its detailed route figure
 comes before the ECO, whose threshold swaps gave the +5.9 ps that sign-off
 read.
+
+Top run 19 is the first top built on the fitted estimates (run 11's fit).
+
+.. list-table:: Top, run 19 (``1913163``), 1,358 nets over 20 um, 78,977.0 um
+   :header-rows: 1
+   :widths: 8 8 11 8 10 10 8 10 10 8 9
+
+   * - Layer
+     - Nets
+     - Length (um)
+     - Share
+     - R est (ohm/um)
+     - R fit (ohm/um)
+     - R ratio
+     - C est (fF/um)
+     - C fit (fF/um)
+     - C ratio
+     - Within 5%
+   * - M2
+     - 996
+     - 7,326.5
+     - 9.3%
+     - 29.97
+     - 29.94
+     - 1.001
+     - 0.1327
+     - 0.1409
+     - 0.942
+     - no
+   * - M3
+     - 1,358
+     - 16,420.3
+     - 20.8%
+     - 32.06
+     - 32.16
+     - 0.997
+     - 0.1798
+     - 0.1799
+     - 0.999
+     - yes
+   * - M4
+     - 1,236
+     - 9,019.0
+     - 11.4%
+     - 18.22
+     - 18.14
+     - 1.005
+     - 0.1267
+     - 0.1221
+     - 1.037
+     - yes
+   * - M5
+     - 984
+     - 17,965.2
+     - 22.7%
+     - 19.08
+     - 19.08
+     - 1.000
+     - 0.1715
+     - 0.1641
+     - 1.045
+     - yes
+   * - M6
+     - 567
+     - 17,980.5
+     - 22.8%
+     - 11.90
+     - 11.92
+     - 0.998
+     - 0.1210
+     - 0.1008
+     - 1.200
+     - no
+   * - M7
+     - 318
+     - 10,265.5
+     - 13.0%
+     - 12.59
+     - 12.60
+     - 0.999
+     - 0.2087
+     - 0.2222
+     - 0.939
+     - no
+
+Resistance follows extraction on every layer. Capacitance on M6 and M7 moved
+from run 11, whose fit described its own trunk and grid on those layers, and
+M2 moved with the new placement. The fit to run 19 replaces run 11's in
+``flow/tech`` for the next top run (``af8c14d``). The top's stage WNS was not
+compared with run 19's sign-off, so its second target is still open.
+
