@@ -480,6 +480,30 @@ Top run 19 is the first top built on the fitted estimates (run 11's fit).
 Resistance follows extraction on every layer. Capacitance on M6 and M7 moved
 from run 11, whose fit described its own trunk and grid on those layers, and
 M2 moved with the new placement. The fit to run 19 replaces run 11's in
-``flow/tech`` for the next top run (``af8c14d``). The top's stage WNS was not
-compared with run 19's sign-off, so its second target is still open.
+``flow/tech`` for the next top run (``af8c14d``). ``make correlate-wns-top`` against run 19's sign-off report (setup +22.0 ps):
+
+.. list-table:: Top run 19, stage WNS and optimism against sign-off (ps)
+   :header-rows: 1
+
+   * - Stage
+     - WNS
+     - Optimism
+   * - placement
+     - +5.5
+     - -16.5
+   * - clock tree
+     - +80.3
+     - 58.3
+   * - global route
+     - +22.8
+     - 0.8
+   * - detailed route, not a target stage
+     - +22.0
+     - 0.0
+
+The clock tree stage is 58.3 ps optimistic, over the 47 ps target. That
+stage's report times the new tree on placement estimates, while the flow
+balances the top's tree on global-route parasitics, so the two disagree on the
+clock and the data alike. Global route is within 1 ps of sign-off. The cause
+of the tree stage's optimism was not studied further in this run.
 

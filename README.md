@@ -53,7 +53,7 @@ checkout.
 | Power at TT, engine / top | none | 86.2 mW / 390.1 mW for the whole block | engine run 12, top run 19 |
 | DRC and LVS | clean | engine clean / top clean (DRC in 136 of 680 windows) | engine run 12, top run 19 |
 | Pre-route R and C against extraction, nets over 20 um | within 5% | engine within 1.1% on M2 to M5; top R within 0.5%, C within 5% on M3 to M5 but M2 5.8% low, M6 20.0% high, M7 6.1% low | engine run 12, top run 19 |
-| WNS after placement, CTS and global route against sign-off | at most 47 ps optimistic | engine 27.3, 29.9 and 9.3 ps; top not compared on run 19 | engine run 12 |
+| WNS after placement, CTS and global route against sign-off | at most 47 ps optimistic | engine 27.3, 29.9 and 9.3 ps; top -16.5, 58.3 and 0.8 ps | engine run 12, top run 19 |
 | Top channels | at most 12 um | largest free square 12.0 um | run 11 |
 | SLVT share | at most 28% of cells | 4 of 26,981 engine cells, 9 of 10,915 at the top | engine run 12, top run 19 |
 | Engine cells (estimate 24,000, design review 28,000 to 31,000) | planned size | 22,926 synthesized, 26,988 placed | engine run 12 |
@@ -101,8 +101,9 @@ Open, each with its figure and cause in `signoff/pending`:
 - Clock slew at TT reaches 67.8 ps at 21 top registers (limit 60 ps). The
   `dsp_clk` leaf balancing adds about 100 ps of latency without narrowing its
   spread ([runs/top_run15.rst](runs/top_run15.rst)).
-- The top's R and C after the fit are within 5% on M3 to M5 only. A fit to
-  run 19 is in the flow for the next run.
+- The top's R and C after the fit are within 5% on M3 to M5 only, and its
+  WNS after the clock tree is 58.3 ps optimistic against sign-off (limit
+  47 ps). A fit to run 19 is in the flow for the next run.
 - `runs/signoff.csv` still holds run 11's figures, so the top's `record`
   check fails. Review finding C5 (scan coverage lost at the engine's
   asynchronous reset register) is open.
