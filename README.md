@@ -28,7 +28,7 @@ specification, RTL freeze). The figures below come from the runs listed in
 [runs/runs.rst](runs/runs.rst), each with its commit: engine run 12 (route
 with `2e3c3ee`, ECO and finishing with `1913163`) and top run 19 (`1913163`).
 The function figures (benches, coverage and mutants) come from those sign-off
-runs and from `make ci`, which passed on a clean checkout of commit 6190958
+runs and from `make ci`, which passed on a clean checkout of commit 3985778
 with an empty home folder. `make signoff` has not been run from a clean
 checkout.
 
@@ -39,7 +39,7 @@ checkout.
 | Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; ir and electrical failed | engine run 12 |
 | Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; electrical, levels and record failed, drc, lvs and slack failed only on emptied pending rows; gatesim, ir and clocks open | top run 19 |
 | Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 19, workload run |
-| Engine and top benches | all pass | pass | runs 12 and 19, CI on 6190958 |
+| Engine and top benches | all pass | pass | runs 12 and 19, CI on 3985778 |
 | Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | runs 12 and 19 |
 | Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | CI on 3794c0c |
 | Engine setup and hold, extracted, SS and FF, both modes | no violation | +5.9 ps and +1.0 ps | engine run 12 |
