@@ -112,11 +112,31 @@ foreach iterm $upper {
 }
 puts "clock: [llength $upper] registers moved from upper nets to leaves"
 
+# Find the M5 strap pairs. A bank's clock buffer sits under one, because the rails between the
+# last strap and a bank's keep-out are fed from one end only: in run 12 a buffer 0.7 um from the
+# strap put 3.95 mV of drop on its VSS rail, against 3.5 mV for the engine's whole share.
+set strap_x {}
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $supply_layer
+                && [$box getDY] > [$box getDX]} {
+                lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+}
+set strap_x [lsort -integer -unique $strap_x]
+if {![llength $strap_x]} {
+    error "clock: no $supply_layer straps found"
+}
+
 # Hang each bank on a buffer of its own beside its clock pins, fed from the same net as the
 # nearest leaf buffer. The banks then run about 40 ps behind the register mean. Feeding them
 # from one level up would clock them with the registers, but the wires to eight banks load the
 # root of the tree and push the port registers to the edge of sign-off's 47 ps window.
 set master [[ord::get_db] findMaster $tree_buffer]
+set half_width [expr {[$master getWidth] / 2}]
 foreach bank $banks {
     set pin [[$bank findITerm wclk] getBBox]
     set x [$pin xMin]
@@ -124,7 +144,20 @@ foreach bank $banks {
     lassign [nearest_leaf $x $y] nearest distance
     set name [string map {. _} [$bank getName]]
     set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
-    $buffer setLocation [expr {$x - 2 * $dbu - [$master getWidth]}] $y
+
+    # Centre the buffer on the last strap pair that leaves it 0.2 um clear of the keep-out
+    set limit [expr {$x - round(($macro_halo_x + 0.2) * $dbu) - $half_width}]
+    set centre ""
+    for {set index 0} {$index < [llength $strap_x] - 1} {incr index} {
+        set middle [expr {([lindex $strap_x $index] + [lindex $strap_x $index+1]) / 2}]
+        if {[lindex $strap_x $index+1] - [lindex $strap_x $index] < $dbu && $middle <= $limit} {
+            set centre $middle
+        }
+    }
+    if {$centre eq ""} {
+        error "clock: no strap pair west of [$bank getName]"
+    }
+    $buffer setLocation [expr {$centre - $half_width}] $y
     $buffer setPlacementStatus PLACED
     set feed [[$nearest findITerm A] getNet]
     [$buffer findITerm A] connect $feed
@@ -134,7 +167,8 @@ foreach bank $banks {
     foreach clock_pin {rclk wclk} {
         [$bank findITerm $clock_pin] connect $net
     }
-    puts [format "clock: %s hung on %s beside leaf %s, %.1f um away" [$bank getName] [$feed getName] \
-        [$nearest getName] [expr {$distance / double($dbu)}]]
+    puts [format "clock: %s hung on %s beside leaf %s, %.1f um away, buffer under the straps at x = %.3f um" \
+        [$bank getName] [$feed getName] [$nearest getName] [expr {$distance / double($dbu)}] \
+        [expr {$centre / double($dbu)}]]
 }
 global_connect
