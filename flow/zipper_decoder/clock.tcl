@@ -202,6 +202,91 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "clock: moved $moved leaf buffers to the middle of their registers"
 
+# Split every leaf whose registers run further than leaf_span, into groups of at most
+# leaf_group_span along the longer side, each with a buffer of its own fed from the same net.
+# The tree builder's dummy loads stay on the first group. In
+# run 19 one leaf of the egress gearbox drove 28 registers along 120 um of the east column, with
+# 67.8 ps of clock slew at the typical corner against 60 ps.
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set sinks {}
+    set buffers 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        if {[[$load getMTerm] getName] ne "CLK"} {
+            if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+                incr buffers
+            }
+            continue
+        }
+        set box [[$load getInst] getBBox]
+        lappend sinks [list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$buffers || [llength $sinks] < 2} {
+        continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $leaf_span * $dbu} {
+        continue
+    }
+
+    # Cut the sinks into runs along the longer side
+    set axis [expr {$width > $height ? 1 : 2}]
+    set groups {}
+    set group {}
+    set first 0
+    foreach sink [lsort -integer -index $axis $sinks] {
+        if {[llength $group] && [lindex $sink $axis] - $first > $leaf_group_span * $dbu} {
+            lappend groups $group
+            set group {}
+        }
+        if {![llength $group]} {
+            set first [lindex $sink $axis]
+        }
+        lappend group $sink
+    }
+    lappend groups $group
+
+    # Give each run after the first a buffer at its centre
+    set input [[$inst findITerm A] getNet]
+    set master [$inst getMaster]
+    set index 0
+    foreach group $groups {
+        set x [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+        set y [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
+        if {$index == 0} {
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+        } else {
+            set buffer [odb::dbInst_create $block $master [$inst getName]_split_$index]
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $input
+            set net [odb::dbNet_create $block [$inst getName]_split_${index}_net]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            foreach sink $group {
+                set load [lindex $sink 0]
+                $load disconnect
+                $load connect $net
+            }
+        }
+        incr index
+    }
+    puts [format "clock: split %s, %d registers over %.1f um, into %d leaves" [$inst getName] [llength $sinks] \
+        [expr {($width + $height) / double($dbu)}] [llength $groups]]
+    incr split
+}
+detailed_placement
+puts "clock: split $split leaves whose registers ran over $leaf_span um"
+
 # Tell whether a clock buffer sits below a clock gate
 proc gated {inst} {
     while {1} {

@@ -98,6 +98,9 @@ set trunk_width 1*
 set trunk_spacing 0.064
 set tap_stages_max 24
 set leaf_distance 10.0
+# A leaf buffer's registers span at most 60 um (half perimeter), in runs of 40 um
+set leaf_span 60.0
+set leaf_group_span 40.0
 # The latest engine register is held 15 ps inside the specification's 595 ps insertion limit,
 # after one more delay stage. With 30 ps, run 13 aimed the top's leaves at 542 ps, under their
 # latest natural leaf, and the leaf balancing then moved leaves up and down without settling.

@@ -7,6 +7,7 @@ module correction_table
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              pin_rst_n,
   input  logic                              test_enable,
   input  logic [1:0]                        word_valid,
   input  logic [1:0][1:0]                   word_group,
@@ -183,12 +184,15 @@ module correction_table
   end
 
   // Check the table bound and the port use
-  assert property (@(posedge clk) disable iff (!rst_n) $countones(entry_valid) <= 2);
-  assert property (@(posedge clk) disable iff (!rst_n) (entry_valid & ~draining) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (load_first & entry_valid) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (load_second & entry_valid) == '0);
+  // The checks also stop while the engine's reset pin is low. From a random start with that pin
+  // low from time zero, rst_n is still random at the first edge, because simulation clears it
+  // only on a falling edge of the pin.
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) $countones(entry_valid) <= 2);
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) (entry_valid & ~draining) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) (load_first & entry_valid) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) (load_second & entry_valid) == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n) (head_banks & second_banks) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !head_drains || head_banks[head_bank]);
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) (head_banks & second_banks) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !head_drains || head_banks[head_bank]);
 
 endmodule

@@ -3,6 +3,7 @@
 module start_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       pin_rst_n,
   input  logic       push,
   input  logic [7:0] push_release,
   input  logic [5:0] push_config,
@@ -50,7 +51,7 @@ module start_queue (
   end
 
   // Check the queue bound, which holds for starts at least 64 rows apart
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 3'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(push && !pop && count == 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(pop && !head_valid));
 
 endmodule

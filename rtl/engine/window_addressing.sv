@@ -5,6 +5,7 @@ module window_addressing
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             pin_rst_n,
   input  logic             valid,
   input  logic             start,
   input  logic [7:0]       configuration,
@@ -53,6 +54,7 @@ module window_addressing
   start_queue u_start_queue (
     .clk,
     .rst_n,
+    .pin_rst_n,
     .push(stream_start),
     .push_release(row_count - 8'd1),
     .push_config(configuration[7:2]),

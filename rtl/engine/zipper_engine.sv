@@ -158,6 +158,7 @@ module zipper_engine
   window_addressing u_addressing (
     .clk(dec_clk),
     .rst_n(engine_rst_n),
+    .pin_rst_n(rst_n),
     .valid(stage_valid[0]),
     .start(input_start),
     .configuration(input_config),
@@ -482,6 +483,7 @@ module zipper_engine
   ) u_table (
     .clk(dec_clk),
     .rst_n(engine_rst_n),
+    .pin_rst_n(rst_n),
     .test_enable(scan_en),
     .word_valid,
     .word_group,
@@ -512,7 +514,7 @@ module zipper_engine
     assign write_mask[bank] = real_write ? '1 : {{GROUP_BITS{1'b0}}, drain_mask[bank]};
 
     // The table never drains into the bank that takes the real row
-    assert property (@(posedge dec_clk) disable iff (!engine_rst_n) !(real_write && drain_enable[bank]));
+    assert property (@(posedge dec_clk) disable iff (!rst_n || !engine_rst_n) !(real_write && drain_enable[bank]));
   end
 
 endmodule
