@@ -53,3 +53,28 @@ puts "place: moved $moved egress registers, inverters and port buffers against t
 estimate_parasitics -placement
 repair_design -slew_margin 33
 puts "place: repaired slew and capacitance with the scan enable free and a 33% slew margin"
+
+# Delay the input of each of the top's own dec_clk scan chains by one hold cell, about 30 ps at
+# the fast corner. Port budgets count from the mean register arrival, and once the engines'
+# registers join that mean, as when the decoder is timed flat, it lies about 17 ps earlier at the
+# fast corner than the top's own. In run 19 that left the first flop of chain 35 3.7 ps short of
+# hold in flat timing. These paths had over 200 ps of setup slack.
+set delay_master [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
+foreach chain [dict get $scan_chains dec_clk] {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    lassign [$bterm getFirstPinLocation] found x y
+    set delay [odb::dbInst_create $block $delay_master scan_in_delay_$chain]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block scan_in_delay_${chain}_net]
+    foreach load $loads {
+        $load disconnect
+        $load connect $delayed
+    }
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    puts "place: scan_in\[$chain\] delayed by [$delay getName] ahead of [llength $loads] loads"
+}
+detailed_placement
