@@ -1516,3 +1516,13 @@ state showed a status word at 0.372 ns, at the first ``dec_clk`` edge while
 ``dec_rst_n`` was low, and a failed assertion of the pending-correction table
 in ``u_engine0``, whose ``rst_n`` came from pipeline registers that kept their
 random start-up values until later edges.
+
+With those clears in place, random seed 2 still failed the table assertion at
+the first edge. There an engine's ``rst_n`` pin was low from time zero, so the
+simulation never saw the falling edge that clears the engine's own reset
+register, and the table was checked on its random start-up state. The
+assertions of the table, the start queue and the bank writeback now also stop
+while the engine's ``rst_n`` pin is low (commit ``2f7a39d``). The change adds no
+logic. Synthesis reads the RTL without assertions and maps the engine to 22,933
+cells, against 22,934 from the RTL before the change, because the new port
+changes the order in which the logic is mapped.
