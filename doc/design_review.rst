@@ -240,7 +240,9 @@ C1 to C7 are open unless the last column names a fix that is in.
      - moderate
      - Return the engine's reset register to a synchronous scan flop and
        disable the table assertion on the pin as well, or add observe flops.
-       Open, not yet measured.
+       The engine's assertions now stop while the pin is low (``2f7a39d``,
+       for the gate-level run from random seed 2), but the reset register is
+       still asynchronous, so the case is open and not yet measured.
      - a fault count on both netlists (not yet written)
    * - C6
      - The flop and chain counts in the specification predate the change by
