@@ -7,6 +7,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
+set egress_registers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || ![string match out_* [$bterm getName]]} {
         continue
@@ -41,8 +42,52 @@ foreach bterm [$block getBTerms] {
         $inst setPlacementStatus PLACED
         incr moved
     }
+    lappend egress_registers [list [lindex $chain end] [expr {[llength $chain] > 1 ? [lindex $chain end-1] : "NULL"}]]
+}
+
+# Drive an egress register's other load, the next scan flop's SI, through a buffer beside it
+# when that flop stands more than scan_load_distance away. The chains are stitched before the
+# registers move here, and in run 19 out_data[77]_reg drove an SI 87 um away, 21.4 fF, which took
+# 168.8 ps from its clock to QN.
+set scan_load_distance 10.0
+set buffered 0
+lassign $tech(buffer) cell input pin
+set master [[ord::get_db] findMaster $cell]
+foreach entry $egress_registers {
+    lassign $entry register next
+    lassign [$register getLocation] x y
+    foreach output [$register getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set others {}
+        set distance 0
+        foreach load [[$output getNet] getITerms] {
+            if {$load eq $output || [$load getInst] eq $next} {
+                continue
+            }
+            lappend others $load
+            lassign [[$load getInst] getLocation] load_x load_y
+            set distance [expr {max($distance, abs($load_x - $x) + abs($load_y - $y))}]
+        }
+        if {![llength $others] || $distance <= $scan_load_distance * $dbu} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $master scan_out_buffer_$buffered]
+        $buffer setLocation [expr {$x - [$master getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        set scan_net [odb::dbNet_create $block scan_out_buffer_${buffered}_net]
+        foreach load $others {
+            $load disconnect
+            $load connect $scan_net
+        }
+        [$buffer findITerm $input] connect [$output getNet]
+        [$buffer findITerm $pin] connect $scan_net
+        incr buffered
+    }
 }
 detailed_placement
+puts "place: $buffered egress registers drive their scan loads through a buffer"
 puts "place: moved $moved egress registers, inverters and port buffers against their pins"
 
 # Build the scan enable's buffer tree with a third of the slew limit to spare. Timing holds
