@@ -111,6 +111,14 @@ if {$excess > 0} {
     estimate_parasitics -placement
 }
 
+# Repair slew again with the level's margin, because setup repair buffers long nets without one.
+# In top run 20 a buffer from setup repair drove out_data[2]_reg/D over 170 um, with 342.2 ps of
+# slew after routing against 320 ps.
+if {[info exists slew_margin]} {
+    repair_design -slew_margin $slew_margin
+    estimate_parasitics -placement
+}
+
 # Legalize the repaired cells
 detailed_placement
 optimize_mirroring

@@ -94,10 +94,15 @@ puts "place: moved $moved egress registers, inverters and port buffers against t
 # scan_en constant after placement, so the resizer never repairs its tree again, and run 11's
 # routed tree reached 363 ps at the egress scan-enable pins against 320 ps.
 # The estimate comes first: without it the repair timed wire load models and, in run 19, changed
-# nothing.
+# nothing. test_mode is freed as well. Held at 0, it makes the output of the reset pipeline's
+# bypass gate a constant that the repair never reads, and in run 20 that gate drove the bypass
+# of the four engine resets over 127 um, with 362.7 ps of slew in the shift mode.
+set slew_margin 33
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design -slew_margin 33
-puts "place: repaired slew and capacitance with the scan enable free and a 33% slew margin"
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
+puts "place: repaired slew and capacitance with scan_en and test_mode free and a $slew_margin% slew margin"
 
 # Delay the input of each of the top's own dec_clk scan chains by one hold cell, about 30 ps at
 # the fast corner. Port budgets count from the mean register arrival, and once the engines'

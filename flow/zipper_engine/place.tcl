@@ -3,6 +3,7 @@
 # Build the scan enable's buffer tree with a third of the slew limit to spare, on placement
 # estimates. In run 12 the routed tree reached 342.1 ps at four scan-enable pins against 320 ps,
 # with the wire from the first buffer making most of it.
+set slew_margin 33
 estimate_parasitics -placement
-repair_design -slew_margin 33
-puts "place: repaired slew and capacitance with a 33% slew margin"
+repair_design -slew_margin $slew_margin
+puts "place: repaired slew and capacitance with a $slew_margin% slew margin"
