@@ -111,11 +111,12 @@ if {$excess > 0} {
     estimate_parasitics -placement
 }
 
-# Repair slew again with the level's margin, because setup repair buffers long nets without one.
-# In top run 20 a buffer from setup repair drove out_data[2]_reg/D over 170 um, with 342.2 ps of
-# slew after routing against 320 ps.
+# Repair slew and capacitance again with the level's margins, because setup repair buffers long
+# nets without them. In top run 20 a buffer from setup repair drove out_data[2]_reg/D over
+# 170 um, with 342.2 ps of slew after routing against 320 ps, and an AOI21x1 drove
+# out_data[72]_reg/D over 100 um, 23.12 fF against its 23.04 fF.
 if {[info exists slew_margin]} {
-    repair_design -slew_margin $slew_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     estimate_parasitics -placement
 }
 

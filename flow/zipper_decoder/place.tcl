@@ -98,11 +98,12 @@ puts "place: moved $moved egress registers, inverters and port buffers against t
 # bypass gate a constant that the repair never reads, and in run 20 that gate drove the bypass
 # of the four engine resets over 127 um, with 362.7 ps of slew in the shift mode.
 set slew_margin 33
+set cap_margin 10
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
-puts "place: repaired slew and capacitance with scan_en and test_mode free and a $slew_margin% slew margin"
+puts "place: repaired slew and capacitance with scan_en and test_mode free and margins of $slew_margin% and $cap_margin%"
 
 # Delay the input of each of the top's own dec_clk scan chains by one hold cell, about 30 ps at
 # the fast corner. Port budgets count from the mean register arrival, and once the engines'
