@@ -214,6 +214,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 0 in 136 of 680 windows
      - 10,915
      - 1,665.4
+   * - 20
+     - top, ``aec7e39`` with engine run 12
+     - sign-off run, SIGNOFF FAIL (electrical, levels; IR open; gatesim, clocks and record fail only on their pending rows)
+     - +6.1
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 in 136 of 680 windows
+     - 11,055
+     - 1,679.7
 
 Records
 =======
@@ -234,6 +244,7 @@ Records
 - Top run 17, on engine run 12's latencies
 - Top run 18, the FIFO clocks moved up
 - Top run 19, the top on engine run 12's own views
+- Top run 20, the reset assertions and the clock leaves
 
 Run 7 repeats the top through global route after the scan stage kept both
 stages of every pointer synchronizer off the chains (2,096 scan flops in chains
