@@ -224,6 +224,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 0 in 136 of 680 windows
      - 11,055
      - 1,679.7
+   * - 21
+     - engine, ``2f7a39d``
+     - ECO, stopped in its reroute; IR and slew measured on the routed database finished by hand
+     - -49.0 (route), -21.1 (ECO swaps)
+     - -244.4 (route)
+     - +0.1 (FF, route)
+     - 0
+     - 1 router marker
+     - 27,040
+     - 4,378.6
 
 Records
 =======
@@ -245,6 +255,7 @@ Records
 - Top run 18, the FIFO clocks moved up
 - Top run 19, the top on engine run 12's own views
 - Top run 20, the reset assertions and the clock leaves
+- Engine run 21, the IR hot spot and the slew margin
 
 Run 7 repeats the top through global route after the scan stage kept both
 stages of every pointer synchronizer off the chains (2,096 scan flops in chains

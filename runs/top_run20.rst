@@ -4,7 +4,7 @@ Top run 20, the reset assertions and the clock leaves
 
 Run 20 rebuilds the top from synthesis with ``make top-final`` on the flow of
 ``aec7e39``, with engine run 12's final views and 6 pinned threads, while
-engine run 13 routed beside it. Engine run 13 changes the engine's inside
+engine run 21 routed beside it. Engine run 21 changes the engine's inside
 only, so its outline and pins are those that the top was built on. The run
 carries these changes from run 19:
 

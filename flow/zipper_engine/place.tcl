@@ -11,7 +11,7 @@ puts "place: repaired slew and capacitance with margins of $slew_margin% and $ca
 
 # Give the reset pin's asynchronous clears an input buffer of their own. Their removal checks
 # need delay after the pin, while the same pin reaches the output clock gates' enables and the
-# input registers' synchronous clear with setup to meet. In run 13 hold repair put an HB4xp67
+# input registers' synchronous clear with setup to meet. In run 21 hold repair put an HB4xp67
 # on each side of the one input buffer, and the enables missed setup by 49 ps after routing.
 set bterm [$block findBTerm rst_n]
 set port_net [$bterm getNet]
