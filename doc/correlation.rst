@@ -507,3 +507,56 @@ balances the top's tree on global-route parasitics, so the two disagree on the
 clock and the data alike. Global route is within 1 ps of sign-off. The cause
 of the tree stage's optimism was not studied further in this run.
 
+
+Top run 20 (``aec7e39``) is the first top built on the fit to run 19. On its
+1,369 nets over 20 um (79,200.9 um routed), ``make correlate-rc-top`` gives these
+ratios of estimate to extraction:
+
+.. list-table:: Top run 20, estimate over extraction per layer
+   :header-rows: 1
+
+   * - Layer
+     - Share of length
+     - R
+     - C
+     - Within 5%
+   * - M2
+     - 9.6%
+     - 1.003
+     - 0.980
+     - yes
+   * - M3
+     - 21.5%
+     - 0.998
+     - 1.013
+     - yes
+   * - M4
+     - 12.0%
+     - 1.006
+     - 0.998
+     - yes
+   * - M5
+     - 22.2%
+     - 0.999
+     - 1.041
+     - yes
+   * - M6
+     - 21.6%
+     - 0.999
+     - 1.160
+     - no
+   * - M7
+     - 13.1%
+     - 0.999
+     - 0.947
+     - no
+
+The fit brought M2 inside 5%, but M6 and M7 moved again between runs 19 and
+20. Much of their length is the trunk, the H-tree and clock nets with double
+spacing, and one capacitance per layer serves them and the signal nets alike.
+That reading comes from the layer shares and was not measured net by net.
+Against run 20's sign-off (setup +6.1 ps), placement reads +138.0 ps (131.9 ps
+optimistic), the clock tree +82.6 ps (76.5 ps) and global route +33.9 ps
+(27.8 ps). Placement now holds ``scan_en`` at 0 for setup repair, so its worst
+path is no longer a scan-enable path, and its ideal clocks read none of the
+tree's skew.
