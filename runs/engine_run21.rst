@@ -139,12 +139,13 @@ The 101 slew pins are new. 86 are the loads of one BUFx5
 (``place2850``, 434.7 ps at SS) that placement's setup repair put in the
 fan-out of an OR2, and 15 hang on three OAI21x1 outputs. Setup repair buffers
 nets without the slew margin, and the margin repair now runs again after it at
-both levels, with a 10% capacitance margin as well (``2047441``, ``48efe70``).
-That change is not yet run either.
+both levels, with a 10% capacitance margin as well (``2047441``, ``48efe70``),
+and placement caps fanout at 40 (``fae2b73``). These changes are not yet run to
+sign-off either.
 
 Not run or not checked
 ======================
 
 No sign-off of the whole engine, no views, no flat timing and no correlation
 were made from run 21. The next engine run carries the separate clear buffer,
-the repeated margin repair and the capacitance margin.
+the repeated margin repair, the capacitance margin and the fanout cap.
