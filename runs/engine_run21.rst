@@ -140,12 +140,14 @@ The 101 slew pins are new. 86 are the loads of one BUFx5
 fan-out of an OR2, and 15 hang on three OAI21x1 outputs. Setup repair buffers
 nets without the slew margin, and the margin repair now runs again after it at
 both levels, with a 10% capacitance margin as well (``2047441``, ``48efe70``),
-and placement caps fanout at 40 (``fae2b73``). These changes are not yet run to
-sign-off either.
+which are not yet run to sign-off either. A fanout cap of 40 at placement
+(``fae2b73``) was tried and taken out again, because it put a buffer between a
+QN and the next SI of engine chain 5, which the floorplan check in ``make ci``
+does not trace through.
 
 Not run or not checked
 ======================
 
 No sign-off of the whole engine, no views, no flat timing and no correlation
 were made from run 21. The next engine run carries the separate clear buffer,
-the repeated margin repair, the capacitance margin and the fanout cap.
+the repeated margin repair and the capacitance margin.

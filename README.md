@@ -99,9 +99,8 @@ Open, each with its figure and cause in `signoff/pending`:
   left 101 slew pins, hold cells on the reset pin's one input buffer cost the
   output clock gates 49 ps of setup, and one router marker sent the ECO into a
   reroute that did not converge on the reread block. The first two are fixed
-  in the flow (59840bf, 48efe70, and a fanout cap of 40 at placement in
-  fae2b73), not yet run to sign-off; for the third, no cause is known yet, so
-  an engine route must end with no marker
+  in the flow (59840bf, 48efe70), not yet run to sign-off; for the third, no
+  cause is known yet, so an engine route must end with no marker
   ([runs/engine_run21.rst](runs/engine_run21.rst)).
 - Static IR drop at the top (3.35% and 4.63% against 2.5%) stays open after
   three recorded attempts ([runs/top_run15.rst](runs/top_run15.rst)). Each
