@@ -136,10 +136,11 @@ The IR hot spot is gone. The worst nodes now sit at the root buffers of two
 gated carry trees in the west, and the IR check failed only because its
 pending row had nothing left to hold. No scan-enable pin is over its limit.
 The 101 slew pins are new. 86 are the loads of one BUFx5
-(``place2850``, 434.7 ps at SS) that placement's setup repair put in the
-fan-out of an OR2, and 15 hang on three OAI21x1 outputs. Setup repair buffers
-nets without the slew margin, and the margin repair now runs again after it at
-both levels, with a 10% capacitance margin as well (``2047441``, ``48efe70``),
+(``place2850``, 434.7 ps at SS) that placement's repairs put in the
+fan-out of an OR2, and 15 hang on three OAI21x1 outputs. Which repair made
+that buffer was not traced. Setup repair buffers nets without the slew margin
+(in run 22's placement the repeated margin repair found 36 such pins), and the
+margin repair now runs again after it at both levels, with a 10% capacitance margin as well (``2047441``, ``48efe70``),
 which are not yet run to sign-off either. A fanout cap of 40 at placement
 (``fae2b73``) was tried and taken out again, because it put a buffer between a
 QN and the next SI of engine chain 5, which the floorplan check in ``make ci``

@@ -234,6 +234,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 1 router marker
      - 27,040
      - 4,378.6
+   * - 22
+     - engine, ``fae2b73`` (with a fanout cap that was taken out again)
+     - global route; detailed route started and not finished at this record
+     - -36.6 (global route)
+     - -36.6 (global route)
+     - -6.7 (FF, global route)
+     - 0
+     - not run
+     - 27,108 (global route)
+     - 4,385.9
 
 Records
 =======
@@ -256,6 +266,15 @@ Records
 - Top run 19, the top on engine run 12's own views
 - Top run 20, the reset assertions and the clock leaves
 - Engine run 21, the IR hot spot and the slew margin
+
+Run 22 is an engine run on the flow of ``fae2b73``, which added a fanout cap of
+40 to placement's repairs. Placement read +4.2 ps with ideal clocks (run 21:
++56.4 ps), the repeated margin repair after setup repair found 36 slew pins,
+and ``rst_n`` drove its four asynchronous clears through a buffer of its own.
+At global route one bank path missed setup by 36.6 ps and 25 endpoints missed
+hold at FF by up to 6.7 ps before the ECO. The fanout cap was taken out of the
+flow again because ``make ci``'s floorplan check failed on it, so the run does
+not match any later commit, and it was left routing.
 
 Run 7 repeats the top through global route after the scan stage kept both
 stages of every pointer synchronizer off the chains (2,096 scan flops in chains

@@ -95,7 +95,7 @@ Open, each with its figure and cause in `signoff/pending`:
   repeats it after setup repair and adds a capacitance margin (2047441,
   48efe70), not yet run ([runs/top_run20.rst](runs/top_run20.rst)).
 - The engine has no sign-off with the reset assertion change. Engine run 21
-  fixed the IR hot spot and the scan enable's slew, but a setup-repair buffer
+  fixed the IR hot spot and the scan enable's slew, but a buffer from placement's repairs
   left 101 slew pins, hold cells on the reset pin's one input buffer cost the
   output clock gates 49 ps of setup, and one router marker sent the ECO into a
   reroute that did not converge on the reread block. The first two are fixed
