@@ -30,7 +30,7 @@ the specification, RTL freeze). The figures below come from the runs listed in
 with `2e3c3ee`, ECO and finishing with `1913163`), top run 20 (`aec7e39`) and
 engine run 21 (`2f7a39d`). The function figures (benches, coverage and
 mutants) come from top run 20's sign-off and from `make ci`, which passed on a
-clean checkout of commit c707ad8 with an empty home folder. `make signoff` has
+clean checkout of commit 746a4fd with an empty home folder (803 s). `make signoff` has
 not been run from a clean checkout.
 
 ## Targets and results
@@ -40,10 +40,10 @@ not been run from a clean checkout.
 | Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; ir and electrical failed | engine run 12 |
 | Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; electrical, ir and levels open; gatesim, clocks and record failed only on the pending rows that their passes emptied | top run 20 |
 | Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 20, workload run |
-| Engine and top benches | all pass | pass | runs 12 and 20, CI on c707ad8 |
+| Engine and top benches | all pass | pass | runs 12 and 20, CI on 746a4fd |
 | Gate-level runs of the top from three random starts and all ones | all pass | pass | top run 20 |
-| Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | CI on c707ad8, top run 20 |
-| Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | CI on c707ad8 |
+| Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | CI on 746a4fd, top run 20 |
+| Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | CI on 746a4fd |
 | Engine setup and hold, extracted, SS and FF, both modes | no violation | +5.9 ps and +1.0 ps | engine run 12 |
 | Top setup and hold, extracted, SS and FF, both modes | no violation | +6.1 ps and +6.3 ps | top run 20 |
 | `dec_clk` insertion delay to any register, flat, SS | at most 595 ps | 451.2 to 556.4 ps | run 20 with engine run 12 |
@@ -101,7 +101,10 @@ Open, each with its figure and cause in `signoff/pending`:
   reroute that did not converge on the reread block. The first two are fixed
   in the flow (59840bf, 48efe70), not yet run to sign-off; for the third, no
   cause is known yet, so an engine route must end with no marker
-  ([runs/engine_run21.rst](runs/engine_run21.rst)).
+  ([runs/engine_run21.rst](runs/engine_run21.rst)). Engine run 22 tried a
+  fanout cap of 40 at placement, which was taken out again because the
+  floorplan check in `make ci` does not trace a scan chain through the buffer
+  that it put inside chain 5.
 - Static IR drop at the top (3.35% and 4.63% against 2.5%) stays open after
   three recorded attempts ([runs/top_run15.rst](runs/top_run15.rst)). Each
   engine draws 86 mW, against the 14 mW that the budget split assumed.
