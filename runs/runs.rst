@@ -236,7 +236,7 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 4,378.6
    * - 22
      - engine, ``fae2b73`` (with a fanout cap that was taken out again)
-     - global route; detailed route started and not finished at this record
+     - detailed route, first pass (stopped)
      - -36.6 (global route)
      - -36.6 (global route)
      - -6.7 (FF, global route)
@@ -274,7 +274,8 @@ and ``rst_n`` drove its four asynchronous clears through a buffer of its own.
 At global route one bank path missed setup by 36.6 ps and 25 endpoints missed
 hold at FF by up to 6.7 ps before the ECO. The fanout cap was taken out of the
 flow again because ``make ci``'s floorplan check failed on it, so the run does
-not match any later commit, and it was left routing.
+not match any later commit. It was stopped in the first pass of detailed route
+(11,941 violations after the initial pass) when the session's work was landed.
 
 Run 7 repeats the top through global route after the scan stage kept both
 stages of every pointer synchronizer off the chains (2,096 scan flops in chains
