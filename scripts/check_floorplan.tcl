@@ -184,7 +184,7 @@ dict for {direction pins} $rows {
 }
 result "row pins by bit group south to north" [expr {[llength $disordered] == 0 && [dict size $rows] == 2}] $disordered
 
-# Scan chains, traced from scan_in through SI and QN to scan_out
+# Scan chains, traced from scan_in through SI and QN to scan_out, across buffers and inverters
 proc clock_source {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -228,6 +228,57 @@ proc output_of {inst} {
     }
     return NULL
 }
+
+# Follow a net through buffers and inverters, which placement's repairs can put inside a chain,
+# to the output ports and the other input pins that it reaches
+proc buffer_output {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return NULL
+    }
+    set inputs 0
+    set outputs {}
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+            incr inputs
+        } elseif {[$term isOutputSignal]} {
+            lappend outputs [$term getNet]
+        }
+    }
+    if {$inputs == 1 && [llength $outputs] == 1} {
+        return [lindex $outputs 0]
+    }
+    return NULL
+}
+proc reached {net} {
+    set ports {}
+    set pins {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set output [buffer_output [$term getInst]]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            } else {
+                lappend pins $term
+            }
+        }
+    }
+    return [list $ports $pins]
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
@@ -248,20 +299,21 @@ foreach bterm [$block getBTerms] {
     set last ""
     set visited [dict create]
     while {1} {
-        set next ""
-        foreach term [loads $net] {
+        lassign [reached $net] ports_reached pins
+        set next {}
+        foreach term $pins {
             if {[[$term getMTerm] getName] eq "SI"} {
-                set next [$term getInst]
+                lappend next [$term getInst]
             }
         }
-        if {$next eq ""} {
-            set first_loads [loads $net]
-            if {$length == 0 && [llength $first_loads] == 1 && [string match BUF* [[[[lindex $first_loads 0] getInst] getMaster] getName]]} {
-                set net [output_of [[lindex $first_loads 0] getInst]]
-                continue
-            }
+        if {[llength $next] == 0} {
             break
         }
+        if {[llength $next] > 1} {
+            lappend chain_faults "chain $port forks after $length flops"
+            break
+        }
+        set next [lindex $next 0]
         if {[dict exists $visited [$next getName]]} {
             lappend chain_faults "chain $port loops at [$next getName]"
             break
@@ -290,17 +342,7 @@ foreach bterm [$block getBTerms] {
                 lappend chain_faults "chain $port ends on synchronizer [$last getName]"
             }
         }
-        set reaches_port 0
-        foreach term [loads [[$last findITerm QN] getNet]] {
-            set output [output_of [$term getInst]]
-            if {$output ne "NULL"} {
-                foreach out_port [$output getBTerms] {
-                    if {[$out_port getName] eq "scan_out\[$port\]"} {
-                        set reaches_port 1
-                    }
-                }
-            }
-        }
+        set reaches_port [expr {"scan_out\[$port\]" in [lindex [reached [[$last findITerm QN] getNet]] 0]}]
         if {!$reaches_port} {
             lappend chain_faults "chain $port does not reach scan_out\[$port\]"
         }

@@ -67,7 +67,10 @@ if {[file exists flow/$design/place.tcl]} {
 }
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout, then legalize
+# Repair slew, capacitance and fanout, then legalize. The fanout cap keeps a net's slew from
+# resting on its placement estimate: in engine run 21 a BUFx5 from setup repair drove 86 loads
+# in a 21 by 16 um cluster, with 434.7 ps of slew after routing against 320 ps.
+set_max_fanout 40 [current_design]
 repair_design
 detailed_placement
 estimate_parasitics -placement
