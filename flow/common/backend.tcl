@@ -233,3 +233,25 @@ proc extract_corners {spef} {
         read_spef -corner $corner $spef
     }
 }
+
+# Signal nets that the router's markers name in its report
+proc marked_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        foreach source [lrange [split [string trim $line]] 1 end] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    close $handle
+    return $nets
+}

@@ -38,6 +38,29 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 estimate_parasitics -global_routing
 
+# Repair again on the new routes. In engine run 22 the first repair left setup at +10.6 ps and
+# hold at +6.0 ps on its own estimates, and the routes of the repaired nets took them to -36.6
+# and -6.7 ps.
+for {set round 1} {$round <= 2} {incr round} {
+    scan_enable held
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    scan_enable free
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    scan_enable held
+    puts [format "grt: after rerouting, setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" $setup $hold]
+    if {$setup >= 0 && $hold >= 0} {
+        break
+    }
+    global_route -start_incremental
+    repair_setup 10
+    scan_enable free
+    repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
+    scan_enable held
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+    estimate_parasitics -global_routing
+}
+
 # Check antennas
 check_antennas -report_file $out/antenna.rpt
 

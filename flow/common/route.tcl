@@ -13,6 +13,25 @@ read_constraints $sdc_flow
 detailed_route -output_drc $out/drc.rpt -drc_report_iter_step 10 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 
+# Take up the nets of a few last markers and route them again in this session. Engine runs 9
+# and 21 ended with one or two markers at a bank's M4 pin face, and the router on the reread
+# database then showed hundreds of violations that it did not mend. The first result is kept
+# beside the stage for comparison.
+if {$markers > 0 && $markers <= 10} {
+    write_db $out/route_first.odb
+    file copy -force $out/drc.rpt $out/drc_first.rpt
+    set nets [marked_nets $out/drc.rpt]
+    puts "route: $markers markers left, taking up [llength $nets] nets: [lmap net $nets {$net getName}]"
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $out/drc.rpt -droute_end_iter 3 -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+    puts "route: $markers markers after the second route"
+}
+
 # Check antennas, and mend them with jumpers, since the kit has no diode cell. The kit's
 # technology LEF states no antenna rules, so this finds nothing unless the LEF changes.
 set antennas [check_antennas -report_file $out/antenna.rpt]

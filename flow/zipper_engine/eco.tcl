@@ -45,32 +45,16 @@ proc slew_violators {{checks -max_slew}} {
 
 lassign [misses] setup_worst hold_worst
 
-# Collect the nets that the router's last markers name. In run 9 the router ended with two
-# markers, one of them an M4 spacing marker beside a bank that sign-off found too; their wires
-# are destroyed below and routed again.
+# Leave the router's last markers to sign-off. The route stage already routes their nets again
+# in its own session, and on this reread database the router showed hundreds of new violations
+# and did not converge (runs 12 and 21).
 set block [ord::get_db_block]
-set marked {}
-set handle [open $build/route/drc.rpt]
-foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
-        continue
-    }
-    foreach source [lrange [split [string trim $line]] 1 end] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "eco: the router's marker names net $name, which the database lacks"
-            }
-            if {![$net isSpecial] && $net ni $marked} {
-                lappend marked $net
-            }
-        }
-    }
+set marked [marked_nets $build/route/drc.rpt]
+if {[llength $marked]} {
+    puts "eco: the route left markers on [llength $marked] nets, which this stage does not route again: [lmap net $marked {$net getName}]"
 }
-close $handle
-puts "eco: [llength $marked] nets named in the router's markers"
 
-if {$setup_worst >= 0 && $hold_worst >= 0 && ![llength $marked] && ![llength [slew_violators]]} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && ![llength [slew_violators]]} {
     puts "eco: nothing to mend, the routed database passes unchanged"
     write_stage eco
     extract_corners $out/eco.spef
@@ -317,7 +301,7 @@ lassign [misses] setup_worst hold_worst
 
 # Mend the hold that swaps left with delay cells, with only new cells free to move. The
 # incremental global route starts here, after the swaps, so that it leaves their nets alone.
-if {$hold_worst < 0 || [llength $marked]} {
+if {$hold_worst < 0} {
     global_route -start_incremental
 }
 if {$hold_worst < 0} {
@@ -337,8 +321,8 @@ if {$hold_worst < 0} {
     }
 }
 
-# Reroute every net whose pins changed or moved, and the nets with markers
-set touched $marked
+# Reroute every net whose pins changed or moved
+set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
@@ -351,7 +335,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set markers 0
+set handle [open $build/route/drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 if {[llength $touched]} {
     foreach net $touched {
         if {[$net getWire] ne "NULL"} {
