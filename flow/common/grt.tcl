@@ -40,7 +40,8 @@ estimate_parasitics -global_routing
 
 # Repair again on the new routes. In engine run 22 the first repair left setup at +10.6 ps and
 # hold at +6.0 ps on its own estimates, and the routes of the repaired nets took them to -36.6
-# and -6.7 ps.
+# and -6.7 ps. Each round routes the whole block again, because a second incremental route
+# of the engine stopped with GRT-0116 in run 23.
 for {set round 1} {$round <= 2} {incr round} {
     scan_enable held
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
@@ -51,13 +52,12 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$setup >= 0 && $hold >= 0} {
         break
     }
-    global_route -start_incremental
     repair_setup 10
     scan_enable free
     repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
     scan_enable held
     detailed_placement
-    global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+    global_route -congestion_iterations 50 -congestion_report_file $out/congestion_round$round.rpt
     estimate_parasitics -global_routing
 }
 
