@@ -61,16 +61,20 @@ foreach net [$block getNets] {
 }
 puts "place: $split output ports given a driver of their own"
 
+# Cap fanout in every repair from here on. The cap keeps a net's slew from resting on its
+# placement estimate: in engine run 21 a BUFx5 from setup repair drove 86 loads in a 21 by
+# 16 um cluster, with 434.7 ps of slew after routing against 320 ps. It comes ahead of the
+# level's margin repair, since a later repair without the margin rebuilt the top's scan enable
+# tree in a trial on the flow of 0549264 (80 scan-enable pins up to 359 ps at global route).
+set_max_fanout 40 [current_design]
+
 # Place the level's own cells that need it
 if {[file exists flow/$design/place.tcl]} {
     source flow/$design/place.tcl
 }
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout, then legalize. The fanout cap keeps a net's slew from
-# resting on its placement estimate: in engine run 21 a BUFx5 from setup repair drove 86 loads
-# in a 21 by 16 um cluster, with 434.7 ps of slew after routing against 320 ps.
-set_max_fanout 40 [current_design]
+# Repair slew, capacitance and fanout, then legalize
 repair_design
 detailed_placement
 estimate_parasitics -placement
@@ -118,8 +122,11 @@ if {$excess > 0} {
 # nets without them. In top run 20 a buffer from setup repair drove out_data[2]_reg/D over
 # 170 um, with 342.2 ps of slew after routing against 320 ps, and an AOI21x1 drove
 # out_data[72]_reg/D over 100 um, 23.12 fF against its 23.04 fF.
+# The scan enable is freed for it, so that its tree keeps the margin too.
 if {[info exists slew_margin]} {
+    unset_case_analysis [get_ports $scan_enable]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 [get_ports $scan_enable]
     estimate_parasitics -placement
 }
 
