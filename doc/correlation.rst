@@ -508,9 +508,14 @@ clock and the data alike. Global route is within 1 ps of sign-off. The cause
 of the tree stage's optimism was not studied further in this run.
 
 
-Top run 20 (``aec7e39``) is the first top built on the fit to run 19. On its
-1,369 nets over 20 um (79,200.9 um routed), ``make correlate-rc-top`` gives these
-ratios of estimate to extraction:
+Top run 20 (``aec7e39``) was meant to be the first top built on the fit to run
+19, but the build folder that it ran in still held the technology set-up
+written from the fit to run 11 (M6 0.1210 fF/um, M7 0.2087 fF/um), although
+its stage stamps named the newer set-up. How the folder and its stamps came
+apart was not traced. The run's estimates, and the correlation below, are
+therefore those of the run 11 fit. On its 1,369 nets over 20 um (79,200.9 um
+routed), ``make correlate-rc-top`` gives these ratios of estimate to
+extraction:
 
 .. list-table:: Top run 20, estimate over extraction per layer
    :header-rows: 1
@@ -551,10 +556,13 @@ ratios of estimate to extraction:
      - 0.947
      - no
 
-The fit brought M2 inside 5%, but M6 and M7 moved again between runs 19 and
-20. Much of their length is the trunk, the H-tree and clock nets with double
-spacing, and one capacitance per layer serves them and the signal nets alike.
-That reading comes from the layer shares and was not measured net by net.
+The values that the same script fits to run 20 lie close to the committed fit
+to run 19, which the run did not use. Its C per layer over run 20's fitted C is
+1.040 on M2, 1.013 on M3, 0.962 on M4, 0.996 on M5, 0.966 on M6 and 1.008 on
+M7, and its R is within 0.5% on every layer. These ratios were computed from
+the two tables, not from a run built on the run 19 fit, so the M6 and M7 misses
+above belong to the run 11 fit, and the run 19 fit is judged again on the next
+top run.
 Against run 20's sign-off (setup +6.1 ps), placement reads +138.0 ps (131.9 ps
 optimistic), the clock tree +82.6 ps (76.5 ps) and global route +33.9 ps
 (27.8 ps). Placement now holds ``scan_en`` at 0 for setup repair, so its worst

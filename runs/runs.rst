@@ -244,6 +244,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - not run
      - 27,108 (global route)
      - 4,385.9
+   * - 23
+     - engine, ``0549264``
+     - global route, stopped with GRT-0116 in its second repair round
+     - -36.6 (global route, first round)
+     - -36.6
+     - -6.7 (FF, first round)
+     - congestion in the second incremental route
+     - not run
+     - 27,240 (global route)
+     - not reported
 
 Records
 =======

@@ -21,7 +21,9 @@ carries these changes from run 19:
 - Placement's setup repair holds ``scan_en`` at 0, and the scan enable's margin
   repair runs on placement estimates (``6190958``), for run 19's 180 slew pins.
 - The ECO keeps out swaps that raise the count of slew or capacitance misses,
-  and the per-layer R and C are fitted to run 19 (``af8c14d``).
+  and the per-layer R and C are fitted to run 19 (``af8c14d``). The build
+  folder that the run used still held the technology set-up of the fit to run
+  11, so the run took that fit's values (see Correlation).
 
 .. list-table:: Stage figures (stage reports, SS setup and FF hold)
    :header-rows: 1
@@ -147,7 +149,11 @@ Correlation
 ===========
 
 Per-layer R and C on the 1,369 nets over 20 um (``make correlate-rc-top`` on
-run 20's final database, against the fit to run 19):
+run 20's final database, against the estimates that the run read). A later
+check found that these were the fit to run 11, not the committed fit to run
+19: the run's build folder held a technology set-up written before ``af8c14d``
+while its stage stamps named the newer one, and how that came about was not
+traced.
 
 .. list-table::
    :header-rows: 1
@@ -174,11 +180,10 @@ run 20's final database, against the fit to run 19):
      - 0.999
      - 0.947 (FAIL)
 
-The fit to run 19 brought M2 inside 5%, but M6 and M7 moved again, from 1.200
-and 0.939 to 1.160 and 0.947. The trunk, the H-tree and the clock nets with
-double spacing make up much of M6 and M7, and one capacitance per layer cannot
-serve both them and the signal nets. This is read from the layer shares, not
-yet measured net by net.
+The misses on M6 and M7 are those of the fit to run 11. The committed fit to
+run 19 lies within 4.0% of the C that the script fits to run 20 on every layer
+(M6 0.966, M7 1.008) and within 0.5% in R, computed from the two tables. It is
+judged on the next top run.
 
 Stage WNS against sign-off (``make correlate-wns-top``): placement +138.0 ps
 (131.9 ps optimistic, FAIL), clock tree +82.6 ps (76.5, FAIL), global route
