@@ -86,6 +86,53 @@ foreach entry $egress_registers {
         incr buffered
     }
 }
+
+# Drive a moved egress register's D through a buffer beside its driver when that driver stands
+# more than data_load_distance away, and keep the buffer out of later repairs. The placement
+# estimate of such a net reads low: in trial run 25 an AOI21x1 drove out_data[72]_reg/D over
+# about 100 um, estimated at 15.8 fF after placement and extracted at 23.17 fF against the
+# cell's 23.04 fF, so the margin repair never took it up.
+set data_load_distance 40.0
+set data_buffered 0
+regsub {^BUFx2_} $cell BUFx4f_ data_cell
+set data_master [[ord::get_db] findMaster $data_cell]
+if {$data_master eq "NULL"} {
+    error "place: no master $data_cell"
+}
+foreach entry $egress_registers {
+    set register [lindex $entry 0]
+    set data [$register findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        continue
+    }
+    set data_net [$data getNet]
+    set driver NULL
+    foreach iterm [$data_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$register getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $data_load_distance * $dbu} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $data_master egress_data_buffer_$data_buffered]
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block egress_data_buffer_${data_buffered}_net]
+    $data disconnect
+    $data connect $buffered_net
+    [$buffer findITerm $input] connect $data_net
+    [$buffer findITerm $pin] connect $buffered_net
+    set_dont_touch [get_cells [$buffer getName]]
+    puts "place: [$register getName]/D buffered beside [[$driver getInst] getName] by [$buffer getName]"
+    incr data_buffered
+}
+puts "place: $data_buffered egress data inputs buffered beside their drivers"
 detailed_placement
 puts "place: $buffered egress registers drive their scan loads through a buffer"
 puts "place: moved $moved egress registers, inverters and port buffers against their pins"
