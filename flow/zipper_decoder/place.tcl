@@ -94,6 +94,7 @@ foreach entry $egress_registers {
 # cell's 23.04 fF, so the margin repair never took it up.
 set data_load_distance 40.0
 set data_buffered 0
+set data_buffers {}
 regsub {^BUFx2_} $cell BUFx4f_ data_cell
 set data_master [[ord::get_db] findMaster $data_cell]
 if {$data_master eq "NULL"} {
@@ -128,9 +129,16 @@ foreach entry $egress_registers {
     $data connect $buffered_net
     [$buffer findITerm $input] connect $data_net
     [$buffer findITerm $pin] connect $buffered_net
-    set_dont_touch [get_cells [$buffer getName]]
+    lappend data_buffers [$buffer getName]
     puts "place: [$register getName]/D buffered beside [[$driver getInst] getName] by [$buffer getName]"
     incr data_buffered
+}
+
+# Connect the buffers' supplies before they are made untouchable. global_connect passes over
+# a dont_touch cell, and in top run 28 all 50 buffers were left off VDD and VSS.
+global_connect
+foreach name $data_buffers {
+    set_dont_touch [get_cells $name]
 }
 puts "place: $data_buffered egress data inputs buffered beside their drivers"
 detailed_placement
