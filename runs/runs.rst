@@ -254,6 +254,46 @@ end caps. The commit is the one whose RTL and flow the run used.
      - not run
      - 27,240 (global route)
      - not reported
+   * - 24
+     - engine, ``ed9412e``
+     - detailed route (71 violations), stopped when the machine was replaced
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - 25
+     - top, ``ed9412e`` with engine run 12 (trial, 6 threads)
+     - ECO; sign-off's slack, clocks, routing, parasitics, power, electrical and ir only
+     - +11.9 (ECO)
+     - 0
+     - +3.8 (FF, ECO)
+     - 0
+     - 0 router markers
+     - not recorded
+     - not recorded
+   * - 27
+     - engine, ``b9c5923``
+     - sign-off run, SIGNOFF FAIL (ir only on its stale pending row; electrical open)
+     - +13.5
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0 router markers, sign-off drc passes
+     - 27,213
+     - 4,399.6
+   * - 28
+     - top, ``a4b455c`` with engine run 27
+     - sign-off run, SIGNOFF FAIL (grid on 50 buffers without supplies, electrical only on its stale pending row; IR and levels open)
+     - +10.6
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 in 136 of 680 windows
+     - 11,092
+     - 1,668.1
 
 Records
 =======
@@ -276,6 +316,7 @@ Records
 - Top run 19, the top on engine run 12's own views
 - Top run 20, the reset assertions and the clock leaves
 - Engine run 21, the IR hot spot and the slew margin
+- Top run 28, the egress data buffers
 
 Run 22 is an engine run on the flow of ``fae2b73``, which added a fanout cap of
 40 to placement's repairs. Placement read +4.2 ps with ideal clocks (run 21:
@@ -286,6 +327,19 @@ hold at FF by up to 6.7 ps before the ECO. The fanout cap was taken out of the
 flow again because ``make ci``'s floorplan check failed on it, so the run does
 not match any later commit. It was stopped in the first pass of detailed route
 (11,941 violations after the initial pass) when the session's work was landed.
+
+Run 24 is an engine run on the flow of ``ed9412e``. It was in detailed route,
+with 71 violations, when the machine that held its build folder was replaced,
+and none of its databases or reports survived. Run 25 is a top trial on the
+same flow with engine run 12's views and 6 threads. Its ECO left +11.9 ps of
+setup and +3.8 ps of hold, and of the sign-off checks that ran on it (slack,
+clocks, routing, parasitics, power, electrical and ir), electrical failed on
+one pin, ``out_data[72]_reg/D`` driven at 23.17 fF against 23.04 fF, and the IR
+drop stayed open. Run 26, a top run on run 24's views, was never started.
+Run 27 rebuilt the engine from synthesis on ``b9c5923``, and its sign-off
+passed everything but the slew limit (49 pins, up to 450.7 ps) and a pending
+row for the IR drop that now passes (0.400% on VDD and 0.439% on VSS, limit
+0.5%).
 
 Run 7 repeats the top through global route after the scan stage kept both
 stages of every pointer synchronizer off the chains (2,096 scan flops in chains
