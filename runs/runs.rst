@@ -294,6 +294,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 0 in 136 of 680 windows
      - 11,092
      - 1,668.1
+   * - 29
+     - engine, run 27's routed database with a trial ECO slew repair (not kept)
+     - ECO reroute of 1,367 nets, stopped at iteration 5 (violations 6,486, 989, 7,481, 1,970, 8,405, 2,888)
+     - +13.5 (before the repair)
+     - 0
+     - +2.3 (FF, before the repair)
+     - 0
+     - 2,888 router violations when stopped
+     - 27,285 with the repair's buffers
+     - not reported
 
 Records
 =======
@@ -316,6 +326,7 @@ Records
 - Top run 19, the top on engine run 12's own views
 - Top run 20, the reset assertions and the clock leaves
 - Engine run 21, the IR hot spot and the slew margin
+- Engine run 27, and the ECO slew repair of run 29
 - Top run 28, the egress data buffers
 
 Run 22 is an engine run on the flow of ``fae2b73``, which added a fanout cap of
