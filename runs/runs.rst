@@ -304,6 +304,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 2,888 router violations when stopped
      - 27,285 with the repair's buffers
      - not reported
+   * - 30
+     - top, ``c044669`` with engine run 27
+     - sign-off run, SIGNOFF OPEN (IR and levels open, 27 checks pass)
+     - +11.4
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 in 136 of 680 windows
+     - 11,092
+     - 1,668.1
 
 Records
 =======
@@ -327,7 +337,7 @@ Records
 - Top run 20, the reset assertions and the clock leaves
 - Engine run 21, the IR hot spot and the slew margin
 - Engine run 27, and the ECO slew repair of run 29
-- Top run 28, the egress data buffers
+- Top runs 28 and 30, the egress data buffers
 
 Run 22 is an engine run on the flow of ``fae2b73``, which added a fanout cap of
 40 to placement's repairs. Placement read +4.2 ps with ideal clocks (run 21:

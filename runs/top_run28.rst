@@ -1,6 +1,6 @@
-=====================================
-Top run 28, the egress data buffers
-=====================================
+=============================================
+Top runs 28 and 30, the egress data buffers
+=============================================
 
 Run 28 rebuilds the top from synthesis with ``make top-final`` on the flow of
 ``b9c5923`` plus the egress data buffers of ``a4b455c``, on engine run 27's
@@ -86,3 +86,49 @@ this run has no IR figure. The levels check reads engine run 27's FAIL.
 Not run on this database: flat timing, the correlation scripts and the level
 report, because the engine's final stage was being rebuilt by its ECO (engine
 run 29) while they would have run.
+
+Run 30
+======
+
+Run 30 repeats the top with ``make top-final`` on ``c044669``, which connects
+the buffers' supplies, again on engine run 27's views. Make rebuilt the
+engine's ECO stage first, because run 29 had emptied its folder, and it gave
+the same +13.5 ps and +2.3 ps, so the engine's finished stage and views were
+kept. The top's stages gave the figures of run 28 to within 0.2 ps up to
+global route, then -1.7 ps of setup after detailed route (0 markers) and
++11.4 ps and +3.6 ps after the ECO.
+
+``signoff run signoff/zipper_decoder.toml -j 8 --record`` gave::
+
+    OPEN  ir           0 of 2 items passed, 331 s
+            fail drop/VDD: 3.3436 % (at most 2.5), 23.4 mV at u_engine0 (67.414, 82.2) [open: ...]
+            fail drop/VSS: 4.6233 % (at most 2.5), 32.4 mV at u_engine2 (254.033, 82.2) [open: ...]
+    SIGNOFF OPEN zipper_decoder (not signed off): 27 passed; open: ir, levels
+
+Grid and electrical pass, with setup at +11.4 ps, hold at +2.1 ps and
+389.9 mW. Only the IR drop, open after three recorded attempts, and the
+engine's own open slew row remain.
+
+The project's scripts on run 30 with engine run 27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make flat-timing``
+     - FAIL on the egress budget only: ``out_data[82]`` at 738.3 ps against
+       533 ps (clock 515.4 ps, 222.9 ps from clock to port); insertion at most
+       521.9 ps, skew 84.1 ps, setup and hold pass in both modes at SS and FF
+   * - ``make correlate-rc-top``
+     - PASS, every layer from M2 to M7 within 4.9% of extraction
+   * - ``make correlate-wns-top``
+     - FAIL after placement, 79.4 ps optimistic with ideal clocks; the tree
+       (11.0 ps) and global route (-21.1 ps) pass
+   * - ``make correlate-rc-engine``, ``make correlate-wns-engine``
+     - PASS on engine run 27 (R and C within 3.9%, optimism at most 2.8 ps)
+   * - ``make level-report``
+     - PASS at both levels
+
+Run 20 took 120.3 ps from the egress register's clock to its port, and run 30
+takes 222.9 ps. That path has not been traced yet.
