@@ -42,15 +42,31 @@ estimate_parasitics -global_routing
 # hold at +6.0 ps on its own estimates, and the routes of the repaired nets took them to -36.6
 # and -6.7 ps. Each round routes the whole block again, because a second incremental route
 # of the engine stopped with GRT-0116 in run 23.
-for {set round 1} {$round <= 2} {incr round} {
+# A level that sets grt_slew_margin also repairs slew and capacitance with margins in the first
+# round, with the scan enable free so that its top net is mended too. In engine run 27 three
+# nets that this stage read at up to 380 ps reached 450.7 ps after extraction (limit 320 ps),
+# and nothing after this stage moves a wire-dominated slew.
+set slew_repair [info exists grt_slew_margin]
+for {set round 1} {$round <= 3} {incr round} {
     scan_enable held
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
     scan_enable free
     set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    set slews [sta::max_slew_violation_count]
     scan_enable held
-    puts [format "grt: after rerouting, setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" $setup $hold]
-    if {$setup >= 0 && $hold >= 0} {
+    puts [format "grt: round %d, setup %.1f ps at the slow corner, hold %.1f ps at the fast corner, %d slew misses" \
+        $round $setup $hold $slews]
+    if {$setup >= 0 && $hold >= 0 && !($slew_repair && ($round == 1 || $slews > 0))} {
         break
+    }
+    if {$round == 3} {
+        puts "grt: misses left after the last round"
+        break
+    }
+    if {$slew_repair && ($round == 1 || $slews > 0)} {
+        scan_enable free
+        repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+        scan_enable held
     }
     repair_setup 10
     scan_enable free

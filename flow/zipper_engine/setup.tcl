@@ -49,3 +49,8 @@ set place_density 0.60
 # Global route
 # Hold is repaired with the margin that the block loses when the top is timed flat
 set grt_hold_margin 6
+
+# Repair slew with a quarter of the limit to spare on routed estimates, since extraction read
+# up to 18% more on the nets of engine run 27 (380 ps at global route, 450.7 ps after routing)
+set grt_slew_margin 25
+set grt_cap_margin 10
