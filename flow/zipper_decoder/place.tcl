@@ -1,5 +1,20 @@
 # Top placement
 
+# Time the engines' registers beside the top's own while the clocks are ideal. An engine's
+# timing view carries its own clock insertion in its arcs, so ideal clocks put the top's
+# registers that far ahead of the engines' and time the paths across an engine pin against the
+# wrong edges. The clock tree taps the top's registers at the engines' mean register arrival, so
+# every sink gets the engine's mean insertion as ideal latency and the engine clock pins none.
+# Ports move with the clock, as their budgets follow the mean register arrival after the tree.
+set handle [open $engine_report]
+if {![regexp {clock slow registers \d+\s+latency min [\d.]+ mean ([\d.]+)} [read $handle] -> engine_insertion]} {
+    error "place: no slow clock latency in $engine_report"
+}
+close $handle
+set_clock_latency $engine_insertion [get_clocks $clock_port]
+set_clock_latency 0 [get_pins u_engine*/$clock_port]
+puts [format "place: ideal dec_clk latency %.1f ps at every sink but the engine clock pins" $engine_insertion]
+
 # Put each egress register, with the inverter and port buffer behind it, against its pin on the
 # east edge. Global placement left them among the gearbox logic, and in run 11 the path from
 # register to port took 354 ps, against the 533 ps from the clock pin edge that the output
