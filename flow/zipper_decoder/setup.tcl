@@ -27,7 +27,7 @@ set engine_report $engine_views/$engine_cell.rpt
 # Clock and run
 set clock_port dec_clk
 set clock_period 941
-set threads 14
+set threads 10
 
 # Constraints by mode; the flow times func with scan_en free
 set sdc_files [dict create func constraints/zipper_decoder_func.sdc shift constraints/zipper_decoder_shift.sdc]
