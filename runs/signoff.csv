@@ -15,15 +15,15 @@ zipper_decoder,timed_endpoints,11938
 zipper_decoder,wire_length_um,120183
 zipper_engine,bench_cycles,1961
 zipper_engine,bench_rows_per_cycle,1
-zipper_engine,cell_area_um2,4399.86
+zipper_engine,cell_area_um2,4413.13
 zipper_engine,core_area_um2,11611.7
 zipper_engine,die_area_um2,11992.5
 zipper_engine,excepted_endpoints,0
 zipper_engine,exceptions,2
-zipper_engine,hold_slack_ns,0.002341
+zipper_engine,hold_slack_ns,0.002057
 zipper_engine,period_ns,0.941
-zipper_engine,power_mw,86.1123
-zipper_engine,setup_slack_ns,0.013521
+zipper_engine,power_mw,86.0779
+zipper_engine,setup_slack_ns,0.012223
 zipper_engine,synth_cells,22925
 zipper_engine,timed_endpoints,28846
-zipper_engine,wire_length_um,236346
+zipper_engine,wire_length_um,236760
