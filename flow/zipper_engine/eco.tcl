@@ -95,11 +95,20 @@ proc cell_slack {inst side} {
     return $slack
 }
 
+# Leave dont_touch cells as they are. The top's egress data buffers are dont_touch, and in top
+# run 32 a swap of one stopped this stage with ODB-0368.
+proc untouchable {inst} {
+    return [[sta::sta_to_db_inst $inst] isDoNotTouch]
+}
+
 # Swap a cell to the next threshold flavour in a map, keeping the swap only while the other
 # check through the cell stays at its floor and no more pins break their slew or capacitance
 # limits. An SLVT cell can have a lower capacitance limit than its LVT twin: in top run 19 three
 # AOI21 cells swapped for slew broke it. Returns 1 when the swap was kept.
 proc swap_flavour {inst map other floor} {
+    if {[untouchable $inst]} {
+        return 0
+    }
     set cell [get_property $inst ref_name]
     if {![regexp {^(.*_ASAP7_75t)(_[A-Z]+)$} $cell -> base flavour] || ![dict exists $map $flavour]} {
         return 0
@@ -263,7 +272,7 @@ foreach pin $stuck_pins {
     set setup_before [worst_now max slow]
     set mended 0
     foreach {leaf map} [list $launch $slower $capture $faster] {
-        if {$leaf eq ""} {
+        if {$leaf eq "" || [untouchable $leaf]} {
             continue
         }
         set cell [get_property $leaf ref_name]
