@@ -310,6 +310,29 @@ proc gated {inst} {
     }
 }
 
+# Clock gate above a tree buffer, or "" when the buffer is fed from the port through buffers alone
+proc gate_of {inst} {
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return ""
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set inst $driver
+    }
+}
+
 # Find the free leaf buffers of each clock's register tree
 proc source_port {inst} {
     while {1} {
@@ -731,12 +754,15 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] $clock_port] {
         dict set clock_pins [get_full_name $pin] $pin
     }
 }
-set candidates {}
+# A register behind a clock gate can move only to a leaf below the same gate. In top run 32 the
+# first register of a scan chain, u_egress_gearbox.held_bits[12]_reg, stayed on a late leaf of
+# the gearbox's gate, 49.7 ps after the mean against 47 ps.
+set candidates [dict create]
 dict for {name mean} $leaf_means {
     set leaf [$block findInst $name]
-    if {$leaf ne "NULL" && [[$leaf getMaster] getName] eq $tree_buffer && ![gated $leaf]
+    if {$leaf ne "NULL" && [[$leaf getMaster] getName] eq $tree_buffer
             && abs($mean - $top_mean) <= $port_leaf_tolerance} {
-        lappend candidates $leaf
+        dict lappend candidates [gate_of $leaf] $leaf
     }
 }
 foreach name [port_registers] {
@@ -750,16 +776,18 @@ foreach name [port_registers] {
     }
     set iterm [$inst findITerm [lindex [split $name /] end]]
     set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tree_buffer || [gated [$driver getInst]]} {
-        puts "clock: $name stays, its clock comes through a gate"
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tree_buffer} {
+        puts "clock: $name stays, its clock comes straight from a gate"
         continue
     }
+    set gate [gate_of [$driver getInst]]
+    set pool [expr {[dict exists $candidates $gate] ? [dict get $candidates $gate] : {}}]
     set box [[$iterm getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest NULL
     set distance [expr {$register_distance * $dbu}]
-    foreach leaf $candidates {
+    foreach leaf $pool {
         set leaf_box [$leaf getBBox]
         set here [expr {abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x) + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y)}]
         if {$here < $distance} {
@@ -768,8 +796,8 @@ foreach name [port_registers] {
         }
     }
     if {$nearest eq "NULL"} {
-        puts [format "clock: %s stays %.1f ps from the mean, no leaf near the mean within %.0f um" $name \
-            [expr {[dict get $arrival $name] - $top_mean}] $register_distance]
+        puts [format "clock: %s stays %.1f ps from the mean, no leaf near the mean within %.0f um%s" $name \
+            [expr {[dict get $arrival $name] - $top_mean}] $register_distance [expr {$gate eq "" ? "" : " below $gate"}]]
         continue
     }
     $iterm disconnect
