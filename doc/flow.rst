@@ -61,12 +61,14 @@ folder. The make targets are ``engine-STAGE`` for ``zipper_engine`` and
      - clock tree, setup repair at SS and hold repair at FF
    * - ``grt``
      - ``flow/common/grt.tcl``
-     - global route and repair on routed estimates
+     - global route and repair on routed estimates, in up to three rounds,
+       with a slew and capacitance repair at the level's margins
+       (``grt_slew_margin``, 25% at the engine) in the first round
    * - ``route``
      - ``flow/common/route.tcl``
      - detailed route, extraction, ``route.def`` and ``route.spef``
    * - ``eco``
-     - ``flow/LEVEL/eco.tcl``
+     - ``flow/common/eco.tcl`` (the engine: ``flow/zipper_engine/eco.tcl``)
      - timing ECO on the routed database and its extraction
    * - ``final``
      - ``flow/common/finish.tcl``
@@ -76,14 +78,17 @@ folder. The make targets are ``engine-STAGE`` for ``zipper_engine`` and
      - engine only: LEF, GDS and one Liberty view for each corner, for the
        top
 
-The top has no ECO file yet and runs the engine's
-(``flow/zipper_engine/eco.tcl``). The ECO mends setup and then hold by
+The top runs the common ECO (``flow/common/eco.tcl``). The engine still runs
+its own copy (``flow/zipper_engine/eco.tcl``), which lacks only the common
+script's handling of paths that start or end at a port, and which the
+engine's next run replaces with the common script. The ECO mends setup and then hold by
 threshold swaps, which keep every pin in place and need no new wires. A setup
 swap goes towards SLVT from the end of the worst path and is kept only while
 the hold slack through the cell stays at 2 ps or better. A hold swap goes
 towards RVT on the data cells of the worst hold path, the launching register
 included, and is kept only while the setup slack through the cell stays at
-5 ps or better. A hold path that runs straight from one register to the next
+5 ps or better. Cells marked dont_touch, such as the top's egress data
+buffers, are never swapped. A hold path that runs straight from one register to the next
 has no data cell to swap, so the ECO swaps the leaf buffer that clocks the
 launching register towards RVT, or else the capturing register's leaf towards
 SLVT, and keeps that swap only while setup holds and no other endpoint falls
@@ -109,8 +114,8 @@ Liberty and LEF files, and the versions of OpenROAD and Yosys. Any change
 there reruns all stages of both levels.
 
 The Makefile passes ``THREADS`` (8 by default) to each tool, and the level's
-set-up sets the thread count inside its stages (8 for the engine and 6 for the
-top). The thread count is part of each stamp, so runs at one count repeat.
+set-up sets the thread count inside its stages (8 for the engine and 10 for
+the top). The thread count is part of each stamp, so runs at one count repeat.
 
 
 Files of a block
@@ -141,7 +146,8 @@ scripts find objects by query, so they follow the synthesized netlist.
      - the clock tree, built before the common stage legalizes it and
        repairs timing
    * - ``eco.tcl``
-     - the timing ECO on the routed database
+     - optional, a timing ECO of the block's own on the routed database, in
+       place of the common one
    * - ``place.tcl``
      - optional, placement of cells that need it
 
@@ -155,6 +161,13 @@ so that the shift paths through the scan flops and clock gates get their slew
 and hold repair too. After the clock tree it reads the SDC again with
 ``clock_tree_built`` set, so that clocks are propagated and the port budgets
 count from the mean register arrival, as sign-off counts them.
+
+A level that holds hardened blocks times placement with ideal clocks that
+carry the block's mean insertion. A block's timing view counts its own clock
+insertion in its arcs, so the top's placement gives every ``dec_clk`` sink the
+engine's mean register latency (from the engine's final report) and the engine
+clock pins none. Paths across an engine pin are then timed against the edges
+that the clock plan gives them.
 
 
 Technology set-up
