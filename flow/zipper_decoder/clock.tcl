@@ -795,19 +795,9 @@ foreach name [port_registers] {
             set nearest $leaf
         }
     }
-    # With no such leaf, a late register moves up to its leaf's input, one buffer earlier
     if {$nearest eq "NULL"} {
-        set late [expr {[dict get $arrival $name] - $top_mean}]
-        set upstream [[[$driver getInst] findITerm A] getNet]
-        if {$late > 0 && $upstream ne "NULL" && ![llength [$upstream getBTerms]]} {
-            $iterm disconnect
-            $iterm connect $upstream
-            puts [format "clock: %s, %.1f ps after the mean with no leaf near the mean within %.0f um%s, moved up to the input of %s" \
-                $name $late $register_distance [expr {$gate eq "" ? "" : " below $gate"}] [[$driver getInst] getName]]
-            continue
-        }
         puts [format "clock: %s stays %.1f ps from the mean, no leaf near the mean within %.0f um%s" $name \
-            $late $register_distance [expr {$gate eq "" ? "" : " below $gate"}]]
+            [expr {[dict get $arrival $name] - $top_mean}] $register_distance [expr {$gate eq "" ? "" : " below $gate"}]]
         continue
     }
     $iterm disconnect
