@@ -568,3 +568,131 @@ optimistic), the clock tree +82.6 ps (76.5 ps) and global route +33.9 ps
 (27.8 ps). Placement now holds ``scan_en`` at 0 for setup repair, so its worst
 path is no longer a scan-enable path, and its ideal clocks read none of the
 tree's skew.
+
+
+Engine run 31 and top run 35
+============================
+
+These are the latest runs that reached sign-off: engine run 31 (``5edae24``)
+and top run 35 (``2a46cdd``, on engine run 31's views), each on the fit that
+``flow/tech`` held at that commit. ``make correlate-rc-engine`` reads 3,127
+engine nets over 20 um (164,495.6 um routed) and ``make correlate-rc-top``
+1,447 top nets (82,660.5 um). Ratios are estimate over extraction.
+
+.. list-table:: Engine run 31, estimate over extraction per layer
+   :header-rows: 1
+
+   * - Layer
+     - Share of length
+     - R
+     - C
+     - Within 5%
+   * - M2
+     - 10.8%
+     - 1.010
+     - 0.975
+     - yes
+   * - M3
+     - 35.6%
+     - 0.998
+     - 0.985
+     - yes
+   * - M4
+     - 24.9%
+     - 1.001
+     - 1.004
+     - yes
+   * - M5
+     - 28.8%
+     - 1.001
+     - 0.994
+     - yes
+
+.. list-table:: Top run 35, estimate over extraction per layer
+   :header-rows: 1
+
+   * - Layer
+     - Share of length
+     - R
+     - C
+     - Within 5%
+   * - M2
+     - 9.9%
+     - 1.005
+     - 1.020
+     - yes
+   * - M3
+     - 20.3%
+     - 1.002
+     - 1.019
+     - yes
+   * - M4
+     - 11.9%
+     - 1.001
+     - 1.009
+     - yes
+   * - M5
+     - 21.8%
+     - 1.000
+     - 0.992
+     - yes
+   * - M6
+     - 22.5%
+     - 1.001
+     - 0.934
+     - no
+   * - M7
+     - 13.6%
+     - 1.000
+     - 0.974
+     - yes
+
+M6 capacitance reads 0.934 of extraction at the top (0.1008 against
+0.1079 fF/um), where run 30 passed on the same fit, so the coupling on M6
+moved with run 35's routing. The script writes a new fit from run 35, which
+goes into ``flow/tech`` with the next rebuild of both levels, because the
+technology stamp covers both fits.
+
+``make correlate-wns-engine`` and ``make correlate-wns-top`` against each
+run's own sign-off report:
+
+.. list-table:: Stage WNS and optimism against sign-off (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Engine WNS
+     - Engine optimism
+     - Top WNS
+     - Top optimism
+   * - placement
+     - +5.3
+     - -6.9
+     - -86.7
+     - -91.7
+   * - clock tree
+     - +16.3
+     - +4.1
+     - +19.6
+     - +14.6
+   * - global route
+     - +9.6
+     - -2.6
+     - +17.7
+     - +12.7
+   * - detailed route, not a target stage
+     - -8.9
+     - -21.1
+     - -28.5
+     - -33.5
+   * - sign-off
+     - +12.2
+     - reference
+     - +5.0
+     - reference
+
+Both levels pass the 47 ps limit at every target stage. The top's placement
+now gives every ``dec_clk`` sink the engine's mean insertion (260.8 ps) as
+ideal latency and the engine clock pins none. Its worst paths are then the
+engines' ``scan_in`` pins, fed from the top's ports through one buffer, which
+pass after the tree, so placement is pessimistic where run 30 read 79.4 ps of
+optimism.

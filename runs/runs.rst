@@ -314,6 +314,56 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 0 in 136 of 680 windows
      - 11,092
      - 1,668.1
+   * - 31
+     - engine, ``5edae24``
+     - sign-off run, SIGNOFF FAIL only on its emptied slew pending row; release run SIGNOFF PASS
+     - +12.2
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 router markers, sign-off drc passes
+     - 27,334
+     - 4,412.8
+   * - 32
+     - top, ``f8cdccd`` with engine run 31
+     - detailed route; ECO stopped with ODB-0368 on a dont_touch buffer
+     - -20.3 (after route)
+     - -42.0
+     - +4.7 (FF)
+     - 0
+     - 0 router markers
+     - 11,069
+     - 1,666.5
+   * - 33
+     - top, ``0fc925c`` with engine run 31
+     - stopped in detailed route, to take the clock change of run 34
+     - +2.7 (global route)
+     - 0
+     - +3.4 (FF, global route)
+     - 0
+     - not reached
+     - not reported
+     - not reported
+   * - 34
+     - top, ``2843bb4`` with engine run 31
+     - stopped in global route, when the clock tree left the chain-head register where it was
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reached
+     - not reported
+     - not reported
+   * - 35
+     - top, ``2a46cdd`` with engine run 31
+     - sign-off run, SIGNOFF FAIL (electrical and clocks on one pin each, IR open, 26 checks pass)
+     - +5.0
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 in 136 of 680 windows
+     - 11,042
+     - 1,681.3
 
 Records
 =======
@@ -338,6 +388,8 @@ Records
 - Engine run 21, the IR hot spot and the slew margin
 - Engine run 27, and the ECO slew repair of run 29
 - Top runs 28 and 30, the egress data buffers
+- Engine run 31, slew repaired at global route
+- Top runs 32 to 35, the ECO on dont_touch cells and the gated chain head
 
 Run 22 is an engine run on the flow of ``fae2b73``, which added a fanout cap of
 40 to placement's repairs. Placement read +4.2 ps with ideal clocks (run 21:

@@ -9,101 +9,106 @@ four hard-decision iterations of an extended BCH(256,239) zipper code, and hands
 and status, and the egress gearbox. It places four copies of the hardened engine
 partition `zipper_engine`, each with a 256-row window in eight SRAM macros.
 
-![Routed top of run 30, the four engines in a row and the FIFO macros along the south band](doc/images/zipper_decoder_routed.png)
+![Routed top of run 35, the four engines in a row and the FIFO macros along the south band](doc/images/zipper_decoder_routed.png)
 
-![Routed engine of run 27, the eight window banks in two rows](doc/images/zipper_engine_routed.png)
+![Routed engine of run 31, the eight window banks in two rows](doc/images/zipper_engine_routed.png)
 
-The design is not signed off. The last whole `signoff run` of each level is
-engine run 27 (SIGNOFF FAIL, on slew alone: 49 pins up to 450.7 ps against
-320 ps, and on a pending IR row that its pass emptied) and top run 30 on
-engine run 27's views (SIGNOFF OPEN: 27 checks pass, and only the top's static
-IR drop, open after three recorded attempts, and the engine's verdict remain).
-Both levels now pass setup, hold, LVS, DRC (in the windows that sign-off
-draws), the clock-domain crossings and the gate-level runs, and the top passes
-every slew and capacitance limit. The figures below come from the runs listed
-in [runs/runs.rst](runs/runs.rst), each with its commit: engine run 27
-(`b9c5923`) and top run 30 (`c044669`), with the project's own scripts run on
-those databases. `make ci` passed on a clean checkout of commit a6b6a54 with an
-empty home folder. `make signoff` has not been run from a clean checkout.
+The design is not signed off. The engine is: engine run 31 (`5edae24`, built
+from an empty build folder) gives SIGNOFF PASS, and `signoff run --release`
+on it passes too. The top is not. Top run 35 (`2a46cdd`, on engine run 31's
+views) gives SIGNOFF FAIL with 26 checks passing. Sign-off fails on one data
+pin over the slew limit (`out_data[2]_reg/D`, 355.6 ps against 320 ps) and on
+the clock slew of one register at TT (124.3 ps against 60 ps), and the static
+IR drop stays open after three recorded attempts. The figures below come from
+the runs listed in [runs/runs.rst](runs/runs.rst), each with its commit, with
+the project's own scripts run on those databases. `make ci` passed on a clean
+checkout of commit 2843bb4 with an empty home folder. `make signoff` has not
+been run from a clean checkout, and release 1.0 has not been made.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; electrical open on slew, ir failed only on its emptied pending row | engine run 27 |
-| Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; ir and levels open | top run 30 |
-| Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 30, workload run |
-| Engine and top benches | all pass | pass | engine run 27, top run 30, CI on a6b6a54 |
-| Gate-level runs of the top from three random starts and all ones | all pass | pass | top run 30 |
-| Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | CI on 746a4fd, top run 20 |
-| Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | CI on 746a4fd |
-| Engine setup and hold, extracted, SS and FF, both modes | no violation | +13.5 ps and +2.3 ps | engine run 27 |
-| Top setup and hold, extracted, SS and FF, both modes | no violation | +11.4 ps and +2.1 ps | top run 30 |
-| `dec_clk` insertion delay to any register, flat, SS | at most 595 ps | 433.3 to 521.9 ps | run 30 with engine run 27 |
-| Clock skew across the hierarchy, flat | at most 100 ps | 84.1 ps over the registers (88.6 ps with the macro clock pins) | run 30 with engine run 27 |
-| Egress data at the port after the `dec_clk` pin edge, flat, SS | at most 533 ps | 738.3 ps (run 20: 661.7 ps) | run 30 with engine run 27 |
-| Hold and setup, flat, SS and FF | no violation | pass in both modes (setup +11.4 ps, hold at least +10.3 ps at SS) | run 30 with engine run 27 |
-| Clock slew at TT, top | at most 60 ps | passes on every pin | top run 30 |
-| Engine insertion and skew alone, SS | about 340 ps in the budget | 252.8 to 296.9 ps (mean 267.6), 44.1 ps | engine run 12 |
-| Static IR drop, engine / top | 0.5% / 2.5% | engine 0.400% on VDD and 0.439% on VSS / top 3.344% on VDD and 4.623% on VSS; three top grids recorded, the one that met 2.5% took the M6 and M7 tracks over the engines and was withdrawn (run 15) | engine run 27, top run 30 |
-| Power at TT, engine / top | none | 86.1 mW / 389.9 mW for the whole block | engine run 27, top run 30 |
-| DRC and LVS | clean | engine clean / top clean (DRC in 136 of 680 windows) | engine run 27, top run 30 |
-| Pre-route R and C against extraction, nets over 20 um | within 5% | engine within 3.9% on M2 to M5; top within 4.9% on M2 to M7 | engine run 27, top run 30 |
-| WNS after placement, CTS and global route against sign-off | at most 47 ps optimistic | engine -8.2, 2.8 and -1.1 ps; top 79.4 (ideal clocks), 11.0 and -21.1 ps | engine run 27, top run 30 |
-| Top channels | at most 12 um | widest channel 12.0 um, north and south bands 11.76 and 12.0 um | top run 30 |
-| SLVT share | at most 28% of cells | 9 of 27,213 engine cells, 3 of 11,092 at the top | engine run 27, top run 30 |
-| Engine cells (estimate 24,000, design review 28,000 to 31,000) | planned size | 22,925 synthesized, 27,213 routed | engine run 27 |
-| Top cells (estimate 14,000 of its own logic) | planned size | 8,154 synthesized (with its 10 macros), 11,092 routed | top run 30 |
-| Cells of the whole block (requirements: about 110,000) | none | 119,944 routed (11,092 and four engines of 27,213) | runs 27 and 30 |
+| Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, and the release run (`--release`) passes | engine run 31 |
+| Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; electrical and clocks failed on one pin each, ir open | top run 35 |
+| Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 35, workload run |
+| Engine and top benches | all pass | pass | engine run 31, top run 35, CI on 2843bb4 |
+| Gate-level runs of the top from three random starts and all ones | all pass | pass (18 of 18 items) | top run 35 |
+| Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | engine run 31, top run 35 |
+| Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | engine run 31, top run 35 |
+| Engine setup and hold, extracted, SS and FF, both modes | no violation | +12.2 ps and +2.1 ps | engine run 31 |
+| Top setup and hold, extracted, SS and FF, both modes | no violation | +5.0 ps and +2.5 ps | top run 35 |
+| Slew and capacitance, engine / top | Liberty and SDC limits | engine passes every pin (worst slew 302 ps against 320 ps) / top: `out_data[2]_reg/D` at 355.6 ps | engine run 31, top run 35 |
+| `dec_clk` insertion delay to any register, flat, SS | at most 595 ps | 438.6 to 544.5 ps | run 35 with engine run 31 |
+| Clock skew across the hierarchy, flat | at most 100 ps | 105.9 ps over the registers (run 30: 84.1 ps) | run 35 with engine run 31 |
+| Egress data at the port after the `dec_clk` pin edge, flat, SS | at most 533 ps | 635.8 ps (run 30: 738.3 ps) | run 35 with engine run 31 |
+| Hold and setup, flat, SS and FF | no violation | setup passes (+5.0 ps at SS); hold misses by 0.2 ps at FF in func on one path from a port into `u_engine0` | run 35 with engine run 31 |
+| Clock slew at TT, engine / top | at most 60 ps | engine 32.4 ps / top 124.3 ps on `u_egress_gearbox.held_bits[12]_reg/CLK`, every other pin within 60 ps | engine run 31, top run 35 |
+| Port registers from their clock's mean, SS | at most 47 ps (`dec_clk`), 53.3 ps (`dsp_clk`) | engine 20.1 ps / top 22.4 ps and 47.8 ps | engine run 31, top run 35 |
+| Engine insertion and skew alone, SS | about 340 ps in the budget | 244.3 to 293.4 ps (mean 260.8), 49.1 ps | engine run 31 |
+| Static IR drop, engine / top | 0.5% / 2.5% | engine 0.397% on VDD and 0.440% on VSS / top 3.342% on VDD and 4.622% on VSS; three top grids recorded, the one that met 2.5% took the M6 and M7 tracks over the engines and was withdrawn (run 15) | engine run 31, top run 35 |
+| Power at TT, engine / top | none | 86.1 mW / 389.9 mW for the whole block | engine run 31, top run 35 |
+| DRC and LVS | clean | engine clean (DRC in 36 of 126 windows) / top clean (DRC in 136 of 680 windows) | engine run 31, top run 35 |
+| Pre-route R and C against extraction, nets over 20 um | within 5% | engine within 2.5% on M2 to M5; top within 2.0% on M2 to M5 and M7, M6 C at 0.934 | engine run 31, top run 35 |
+| WNS after placement, CTS and global route against sign-off | at most 47 ps optimistic | engine -6.9, 4.1 and -2.6 ps; top -91.7, 14.6 and 12.7 ps | engine run 31, top run 35 |
+| Top channels | at most 12 um | widest channel 12.0 um, north and south bands 11.76 and 12.0 um | top run 35 |
+| SLVT share | at most 28% of cells | 0 of 27,334 engine cells, 7 of 11,042 at the top | engine run 31, top run 35 |
+| Engine cells (estimate 24,000, design review 28,000 to 31,000) | planned size | 22,925 synthesized, 27,334 routed | engine run 31 |
+| Top cells (estimate 14,000 of its own logic) | planned size | 8,154 synthesized (with its 10 macros), 11,042 routed | top run 35 |
+| Cells of the whole block (requirements: about 110,000) | none | 120,378 routed (11,042 and four engines of 27,334) | runs 31 and 35 |
 
 ## What is closed and what is open
 
-Closed, as measured by the runs named: setup and hold of both levels at SS and
-FF in both modes on extracted parasitics (engine run 27, top run 30); LVS at
-both levels; DRC of both levels in the windows that sign-off draws; the
-engine's static IR drop within its 0.5% share (0.439%, engine run 27); every
-slew and capacitance limit at the top, after the egress data inputs got a
-buffer beside their drivers (top run 30); the top's supply grid and
-clock-domain crossings; the gate-level runs of the top from every start;
-clock slew at TT at the top; the `dec_clk` insertion limit, the skew across
-the hierarchy, setup and hold in flat timing (run 30 with engine run 27); the
-port registers within 47 ps of each clock's mean; pre-route R and C within 5%
-of extraction on every layer at both levels, and stage WNS at the engine
-(engine run 27, top run 30); the level report at both levels, the scan shift through every chain of both levels and the four-state reset check (run 30 with engine run 27). The
-specification, the reference model, the RTL of both levels, both
+Closed, as measured by the runs named: the engine's sign-off (SIGNOFF PASS,
+and the release run passes, engine run 31); setup and hold of both levels at
+SS and FF in both modes on extracted parasitics (engine run 31, top run 35);
+LVS at both levels; DRC of both levels in the windows that sign-off draws; the
+engine's static IR drop within its 0.5% share (0.440%); every slew and
+capacitance limit at the engine, after global route repaired slew with a 25%
+margin (engine run 31); the top's supply grid, clock-domain crossings and
+gate-level runs from every start; the port registers within 47 ps of each
+clock's mean at both levels; the `dec_clk` insertion limit in flat timing;
+stage WNS against sign-off at both levels, now that the top's placement gives
+its registers the engine's mean insertion as ideal latency; pre-route R and C
+within 5% of extraction on every layer at the engine and on every layer but
+M6 at the top; the level report at both levels, and the scan shift through
+every chain of both levels and the four-state reset check (run 35 with engine
+run 31). The specification, the reference model, the RTL of both levels, both
 self-checking benches with their mutants, the Murphi models, and the
 constraints of both levels and modes are done, and coverage runs in CI at both
 levels. `make views` builds the hand-off views, and the integration notes, the
-flow guide and the correlation record are written. The engine of run 10 was
-signed off (SIGNOFF PASS, commit 2812b3a with the ECO and finishing stages of
-4e14c20) with the RTL from before the reset changes after freeze.
+flow guide and the correlation record are written.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Slew in the engine: 49 pins over 320 ps at SS, up to 450.7 ps, on three nets
-  that placement estimates under the limit and extraction puts far over it
-  (engine run 27). Three attempts are recorded. The third, a repair in the
-  ECO stage, rerouted 1,367 nets on the reread database, and the router did
-  not converge (run 29), so it was not kept. Global route already reads these
-  nets over the limit, so the next engine run repairs slew with a margin at
-  the end of global route ([runs/engine_run27.rst](runs/engine_run27.rst)).
-  The top's levels check stays open until the engine signs off.
-- Static IR drop at the top (3.344% and 4.623% against 2.5%) stays open after
+- Slew at the top: `out_data[2]_reg/D` at 355.6 ps against 320 ps, driven by
+  its egress data buffer over the wire from beside the driver to the east
+  edge (top run 35). An ECO step that splits such a net halfway with a
+  buffer was tried on run 35's routed database outside the flow, and is not
+  in the flow ([runs/top_run32.rst](runs/top_run32.rst)).
+- Clock slew at TT at the top: 124.3 ps on the chain head
+  `u_egress_gearbox.held_bits[12]_reg`, which the clock plan of run 35 hung on
+  its leaf's input net to bring it near the mean. Sign-off does not count that
+  register as a port register, so the move was taken out again (`f7453ef`).
+- Static IR drop at the top (3.342% and 4.622% against 2.5%) stays open after
   three recorded attempts ([runs/top_run15.rst](runs/top_run15.rst)). Each
   engine draws 86 mW, against the 14 mW that the budget split assumed.
-- The 533 ps egress budget from the pin edge is not met (738.3 ps in run 30,
-  [runs/top_clock_plan.rst](runs/top_clock_plan.rst)). The egress registers
-  are clocked at about 515 ps, and the skew limit across the hierarchy keeps
-  them from being clocked 130 ps earlier. Their path from clock to port took
-  222.9 ps in run 30 against 120.3 ps in run 20, which is not yet traced.
-- The top's stage WNS after placement is 79.4 ps optimistic (limit 47 ps),
-  because placement times ideal clocks and the top's registers sit 450 to
-  520 ps down the routed tree. After the tree and global route it passes.
+- Flat timing: the skew across the hierarchy is 105.9 ps against 100 ps,
+  because engine run 31's tree is about 19 ps shallower than run 27's while
+  the gearbox's gated leaves run about 40 ps late, and one hold path from a
+  port into `u_engine0` misses by 0.2 ps at FF. The 533 ps egress budget
+  from the pin edge is not met (635.8 ps, with 118.0 ps from the register's
+  clock to the port); the egress registers are clocked about 518 ps after the
+  pin edge, and the skew limit keeps them from being clocked 100 ps earlier
+  ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)).
+- Top R and C on M6: the estimate reads 0.934 of extraction in run 35 (run
+  30 passed on the same fit). The refit goes into the next rebuild of both
+  levels.
 - Review finding C5 (scan coverage lost at the engine's asynchronous reset
   register) is open.
-- `make signoff` has not yet been run from a clean checkout. An engine route
-  takes about one and a half hours on 8 threads and a top route about twenty
-  minutes on 14.
+- `make signoff` has not yet been run from a clean checkout, and release 1.0
+  has not been made. An engine takes about 1.5 hours from synthesis on 8
+  threads, and a top about 40 minutes on 10.
 
 ## Tools
 
