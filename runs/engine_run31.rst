@@ -97,3 +97,15 @@ anything to cover, so it was removed, and the top's levels row with it.
 
 Mutants caught are 29 of 30 over all modules and 19 of 20 in control logic,
 with the two survivors that the specification lists.
+
+With the row removed, ``signoff run signoff/zipper_engine.toml -j 5`` on the
+same build gave::
+
+    SIGNOFF PASS zipper_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``signoff run signoff/zipper_engine.toml --release --out
+build/signoff_release/zipper_engine -j 5`` gave the same verdict. The ECO
+stage ran a second time after ``0fc925c`` changed its script (dont_touch cells
+are skipped, and the engine has none). Its log and report were the same as
+before, and so was its extraction but for the SPEF's date line. The release run read the final database of
+the first ECO run, and the second sign-off run that of the second.
