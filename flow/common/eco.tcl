@@ -319,10 +319,11 @@ foreach pin $stuck_pins {
 }
 
 lassign [misses] setup_worst hold_worst
+set slew_left [slew_violators]
 
 # Mend the hold that swaps left with delay cells, with only new cells free to move. The
 # incremental global route starts here, after the swaps, so that it leaves their nets alone.
-if {$hold_worst < 0} {
+if {$hold_worst < 0 || [llength $slew_left]} {
     global_route -start_incremental
 }
 if {$hold_worst < 0} {
@@ -340,6 +341,39 @@ if {$hold_worst < 0} {
             $inst setPlacementStatus PLACED
         }
     }
+}
+
+# Split each net that the swaps left over its slew limit with a buffer halfway between its
+# driver and the load, with only the new buffer free to move. In top run 35 the wire from an
+# egress data buffer to out_data[2]_reg/D gave 355.6 ps at the pin against 320 ps.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach name $slew_left {
+    set load [get_pins $name]
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+        puts "eco: $name is over its slew limit, and its driver is not a cell"
+        continue
+    }
+    set load_box [[sta::sta_to_db_inst [$load instance]] getBBox]
+    set driver_box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    set x [expr {([$load_box xMin] + [$load_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4.0 / $dbu}]
+    set y [expr {([$load_box yMin] + [$load_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4.0 / $dbu}]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    incr split
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $load -location [list $x $y] \
+        -buffer_name eco_slew_buffer_$split -net_name eco_slew_net_$split
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    puts [format "eco: %s split by eco_slew_buffer_%d at (%.1f, %.1f) um" $name $split $x $y]
 }
 
 # Reroute every net whose pins changed or moved
