@@ -113,8 +113,13 @@ next top run should check that sign-off's port skew passes without it.
 put beside the register's far driver, so the buffer drives the long wire to
 the east edge itself (32.1 fF, 92.0 ps at the buffer and 355.6 ps at the
 pin). An ECO step that splits such a net halfway with a BUFx4f was tried on
-run 35's routed database in a scratch build. It inserted
-``eco_slew_buffer_1`` at (350.3, 54.4) um and rerouted 6 nets.
+run 35's routed database in a scratch build, with the ECO script of
+``20f0a95``. It inserted the buffer at (350.3, 54.4) um and rerouted 6 nets.
+The detailed router on the reread database read 195 violations for three
+iterations and then 0, in 36 minutes on 6 threads. On the new extraction no
+pin is over its slew or capacitance limit, ``out_data[2]_reg/D`` sees 23.0 ps,
+setup is +4.8 ps and hold at FF +0.2 ps. The step is in the flow from
+``20f0a95``, and no flow run has used it yet.
 
 .. list-table:: Run 32 against run 35
    :header-rows: 1

@@ -83,9 +83,10 @@ Open, each with its figure and cause in `signoff/pending`:
 
 - Slew at the top: `out_data[2]_reg/D` at 355.6 ps against 320 ps, driven by
   its egress data buffer over the wire from beside the driver to the east
-  edge (top run 35). An ECO step that splits such a net halfway with a
-  buffer was tried on run 35's routed database outside the flow, and is not
-  in the flow ([runs/top_run32.rst](runs/top_run32.rst)).
+  edge (top run 35). The ECO now splits such a net halfway with a buffer
+  (`20f0a95`). On run 35's routed database, outside the flow, that took the
+  pin to 23.0 ps and rerouted 6 nets to 0 markers
+  ([runs/top_run32.rst](runs/top_run32.rst)).
 - Clock slew at TT at the top: 124.3 ps on the chain head
   `u_egress_gearbox.held_bits[12]_reg`, which the clock plan of run 35 hung on
   its leaf's input net to bring it near the mean. Sign-off does not count that
