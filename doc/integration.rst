@@ -164,6 +164,13 @@ meets the first (581.2 ps at ``out_data[40]_reg``) and misses the second
 the same run gives 298.5 to 394.7 ps on ``dec_clk`` and 62.8 to 83.5 ps on
 ``dsp_clk``.
 
+The latest figures come from flat timing of top run 35 with engine run 31.
+Every ``dec_clk`` sink lies between 438.6 and 544.5 ps (mean 466.7 ps) at SS,
+within the 595 ps limit, but the skew across the hierarchy is 105.9 ps,
+because the engine's own tree takes 244.3 to 293.4 ps (mean 260.8 ps) there
+while the gearbox's gated leaves at the top reach 544.5 ps. ``dsp_clk`` takes
+173.1 to 249.3 ps. The table above is not yet redrawn from that run.
+
 
 Port timing
 ===========
