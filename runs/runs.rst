@@ -364,6 +364,16 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 0 in 136 of 680 windows
      - 11,042
      - 1,681.3
+   * - 36
+     - top, ``f7453ef`` with engine run 31, ECO of ``20f0a95``
+     - detailed route with 0 markers; ECO still rerouting when this record was written
+     - -18.7 (after route), +5.8 (after the ECO's swaps)
+     - -40.2 (after route)
+     - +4.5 (FF, after route)
+     - 0
+     - 0 router markers
+     - 11,069 after route
+     - 1,666.5 after route
 
 Records
 =======

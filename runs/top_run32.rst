@@ -151,3 +151,17 @@ insertion (at most 544.5 ps) and setup. ``make correlate-wns-engine`` and
 ``correlate-wns-top`` pass, ``correlate-rc-engine`` passes, and
 ``correlate-rc-top`` fails on M6 C (0.934). ``make level-report``, both scan
 shift simulations and ``make xcheck`` pass.
+
+Run 36
+======
+
+Run 36 builds the top from the clock tree on ``f7453ef``, which takes the
+chain-head move out again, with the ECO of ``20f0a95``. Its route ended with 0
+markers, setup -18.7 ps and hold +4.5 ps at FF, and the flow again counts one
+``dec_clk`` port register 49.6 ps from the mean. The ECO's swaps left 29 pins
+over their slew limit (run 35: 1), ``out_data[3]_reg/D`` and 28 ``A1`` pins of
+cells near (398, 76) um, and the split step put one buffer beside each of the
+28 pins. The step splits per load pin and not per net, so loads that share a
+net each get a buffer of their own, which is a weakness of the step as it
+stands. The ECO was still rerouting 94 nets when this record was written, so
+the run has no sign-off and its figures are not in the README.
