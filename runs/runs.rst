@@ -366,7 +366,7 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 1,681.3
    * - 36
      - top, ``f7453ef`` with engine run 31, ECO of ``20f0a95``
-     - detailed route with 0 markers; ECO still rerouting when this record was written
+     - detailed route with 0 markers; ECO stopped while rerouting, when the session's work was landed
      - -18.7 (after route), +5.8 (after the ECO's swaps)
      - -40.2 (after route)
      - +4.5 (FF, after route)

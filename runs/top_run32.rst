@@ -163,5 +163,5 @@ over their slew limit (run 35: 1), ``out_data[3]_reg/D`` and 28 ``A1`` pins of
 cells near (398, 76) um, and the split step put one buffer beside each of the
 28 pins. The step splits per load pin and not per net, so loads that share a
 net each get a buffer of their own, which is a weakness of the step as it
-stands. The ECO was still rerouting 94 nets when this record was written, so
+stands. The ECO was stopped while rerouting 94 nets, when the work was landed, so
 the run has no sign-off and its figures are not in the README.
