@@ -22,7 +22,7 @@ the clock slew of one register at TT (124.3 ps against 60 ps), and the static
 IR drop stays open after three recorded attempts. The figures below come from
 the runs listed in [runs/runs.rst](runs/runs.rst), each with its commit, with
 the project's own scripts run on those databases. `make ci` passed on a clean
-checkout of commit d9a93fb with an empty home folder. `make signoff` has not
+checkout of commit 988c04f with an empty home folder. `make signoff` has not
 been run from a clean checkout, and release 1.0 has not been made.
 
 ## Targets and results
@@ -32,7 +32,7 @@ been run from a clean checkout, and release 1.0 has not been made.
 | Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, and the release run (`--release`) passes | engine run 31 |
 | Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; electrical and clocks failed on one pin each, ir open | top run 35 |
 | Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 35, workload run |
-| Engine and top benches | all pass | pass | engine run 31, top run 35, CI on d9a93fb |
+| Engine and top benches | all pass | pass | engine run 31, top run 35, CI on 988c04f |
 | Gate-level runs of the top from three random starts and all ones | all pass | pass (18 of 18 items) | top run 35 |
 | Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | engine run 31, top run 35 |
 | Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | engine run 31, top run 35 |
