@@ -88,7 +88,7 @@ Open, each with its figure and cause in `signoff/pending`:
   pin to 23.0 ps and rerouted 6 nets to 0 markers
   ([runs/top_run32.rst](runs/top_run32.rst)). The step splits per load pin
   and not per net, and in top run 36, which was stopped in its ECO, it gave
-  28 loads of one net a buffer each.
+  28 pins of cells side by side a buffer each.
 - Clock slew at TT at the top: 124.3 ps on the chain head
   `u_egress_gearbox.held_bits[12]_reg`, which the clock plan of run 35 hung on
   its leaf's input net to bring it near the mean. Sign-off does not count that
