@@ -68,7 +68,7 @@ folder. The make targets are ``engine-STAGE`` for ``zipper_engine`` and
      - ``flow/common/route.tcl``
      - detailed route, extraction, ``route.def`` and ``route.spef``
    * - ``eco``
-     - ``flow/common/eco.tcl`` (the engine: ``flow/zipper_engine/eco.tcl``)
+     - ``flow/common/eco.tcl``
      - timing ECO on the routed database and its extraction
    * - ``final``
      - ``flow/common/finish.tcl``
@@ -78,10 +78,7 @@ folder. The make targets are ``engine-STAGE`` for ``zipper_engine`` and
      - engine only: LEF, GDS and one Liberty view for each corner, for the
        top
 
-The top runs the common ECO (``flow/common/eco.tcl``). The engine still runs
-its own copy (``flow/zipper_engine/eco.tcl``), which lacks only the common
-script's handling of paths that start or end at a port, and which the
-engine's next run replaces with the common script. The ECO mends setup and then hold by
+Both levels run the same ECO (``flow/common/eco.tcl``). The ECO mends setup and then hold by
 threshold swaps, which keep every pin in place and need no new wires. A setup
 swap goes towards SLVT from the end of the worst path and is kept only while
 the hold slack through the cell stays at 2 ps or better. A hold swap goes
@@ -93,7 +90,8 @@ has no data cell to swap, so the ECO swaps the leaf buffer that clocks the
 launching register towards RVT, or else the capturing register's leaf towards
 SLVT, and keeps that swap only while setup holds and no other endpoint falls
 under the hold target. What the swaps leave is repaired with delay cells, with
-every other cell locked. The ECO then takes up the wires of each net whose pins
+every other cell locked. A net that the swaps leave over its slew limit gets one buffer
+for its late loads, halfway between its driver and their centre. The ECO then takes up the wires of each net whose pins
 changed and routes them again, with every other net's guides and wires in
 place. When the router stops with DRT-1231 (a pin without an access point,
 seen at two register inputs in engine run 12), the ECO takes up that pin's

@@ -139,7 +139,7 @@ proc swap_flavour {inst map other floor} {
 # cells. Hold swaps go towards RVT on the data cells of the worst hold path, the launching
 # register included, but never on the capturing register, whose hold time would change.
 set setup_target 5.0
-set hold_target 2.0
+set hold_target $eco_hold_target
 set faster {_R _L _L _SL}
 set slower {_SL _L _L _R}
 
@@ -343,11 +343,12 @@ if {$hold_worst < 0} {
     }
 }
 
-# Split each net that the swaps left over its slew limit with a buffer halfway between its
-# driver and the load, with only the new buffer free to move. In top run 35 the wire from an
-# egress data buffer to out_data[2]_reg/D gave 355.6 ps at the pin against 320 ps.
+# Split each net that the swaps left over its slew limit with one buffer for its late loads,
+# halfway between the driver and their centre, with only the new buffer free to move. In top
+# run 35 the wire from an egress data buffer to out_data[2]_reg/D gave 355.6 ps at the pin
+# against 320 ps. In top run 36 the 28 late pins of one net each got a buffer of their own.
 set dbu [$block getDbUnitsPerMicron]
-set split 0
+set late_loads [dict create]
 foreach name $slew_left {
     set load [get_pins $name]
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
@@ -355,17 +356,28 @@ foreach name $slew_left {
         puts "eco: $name is over its slew limit, and its driver is not a cell"
         continue
     }
-    set load_box [[sta::sta_to_db_inst [$load instance]] getBBox]
-    set driver_box [[sta::sta_to_db_inst [$driver instance]] getBBox]
-    set x [expr {([$load_box xMin] + [$load_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4.0 / $dbu}]
-    set y [expr {([$load_box yMin] + [$load_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4.0 / $dbu}]
+    dict lappend late_loads [get_full_name $driver] $load
+}
+set split 0
+dict for {driver_name loads} $late_loads {
+    set driver_box [[sta::sta_to_db_inst [[get_pins $driver_name] instance]] getBBox]
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        set box [[sta::sta_to_db_inst [$load instance]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+    }
+    set x [expr {($x + ([$driver_box xMin] + [$driver_box xMax]) / 2.0) / 2.0 / $dbu}]
+    set y [expr {($y + ([$driver_box yMin] + [$driver_box yMax]) / 2.0) / 2.0 / $dbu}]
+    set cell [expr {[llength $loads] > 8 ? "BUFx12f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     }
     incr split
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $load -location [list $x $y] \
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
         -buffer_name eco_slew_buffer_$split -net_name eco_slew_net_$split
     detailed_placement
     foreach inst [$block getInsts] {
@@ -373,7 +385,8 @@ foreach name $slew_left {
             $inst setPlacementStatus PLACED
         }
     }
-    puts [format "eco: %s split by eco_slew_buffer_%d at (%.1f, %.1f) um" $name $split $x $y]
+    puts [format "eco: %d late loads of %s split by eco_slew_buffer_%d (%s) at (%.1f, %.1f) um" \
+        [llength $loads] $driver_name $split $cell $x $y]
 }
 
 # Reroute every net whose pins changed or moved

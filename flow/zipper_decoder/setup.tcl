@@ -79,6 +79,12 @@ set mesh_cut_pitch 0.114
 # margin puts hold buffers on the egress paths.
 set grt_hold_margin 12
 
+# ECO
+# Mend hold to 6 ps, because flat timing reads paths into an engine worse than the top does
+# with the engine's view. In top run 35 the ECO held every path at 2 ps or more, and flat
+# timing read -0.2 ps at FF from scan_in[3] into u_engine0.
+set eco_hold_target 6.0
+
 # Scan
 set scan_chains [dict create dsp_clk {32} dec_clk {33 34 35}]
 set scan_chain_limit 1000

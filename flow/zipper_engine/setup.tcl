@@ -54,3 +54,6 @@ set grt_hold_margin 6
 # up to 18% more on the nets of engine run 27 (380 ps at global route, 450.7 ps after routing)
 set grt_slew_margin 25
 set grt_cap_margin 10
+
+# ECO
+set eco_hold_target 2.0
