@@ -80,12 +80,20 @@ proc clock_latencies {corner clock} {
     return [list $registers $banks]
 }
 
-# Clock pins of the registers at ports: those that data inputs reach and those that drive outputs
+# Clock pins of the registers at ports: those that data inputs reach and those that drive outputs.
+# The scan ports are left out, as sign-off leaves them out: on top run 35 the list then holds
+# sign-off's 134 dec_clk port registers, against 138 with them.
 proc port_registers {} {
     set inputs {}
     foreach port [all_inputs] {
-        if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+        if {![sta::is_clock_src [sta::get_port_pin $port]] && ![string match scan_* [get_name $port]]} {
             lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_name $port]]} {
+            lappend outputs $port
         }
     }
     set pins {}
@@ -95,7 +103,7 @@ proc port_registers {} {
             dict set pins [get_full_name [$clock_path pin]] 1
         }
     }
-    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
         dict set pins [get_full_name $pin] 1
     }
     return [dict keys $pins]
