@@ -111,15 +111,20 @@ ci:
 
 # Sign-off: both levels rebuilt to GDS, the sign-off command at each level, then the project's
 # own checks. Every step runs even when an earlier one fails, and the target fails at the end
-# if any did.
+# if any did. The engine's sign-off runs beside the top's build on the cores that the top's
+# 10 threads leave, and the top's sign-off waits for it, since its levels check reads it.
 SIGNOFF_JOBS ?= 8
+ENGINE_SIGNOFF_JOBS ?= 5
 
 signoff:
 	@failed=""; \
 	step() { echo "signoff: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	step $(MAKE) engine-views; \
-	step signoff run signoff/zipper_engine.toml -j $(SIGNOFF_JOBS); \
+	echo "signoff: signoff run signoff/zipper_engine.toml, beside the top's build, log in build/signoff_engine.log"; \
+	signoff run signoff/zipper_engine.toml -j $(ENGINE_SIGNOFF_JOBS) >build/signoff_engine.log 2>&1 & engine=$$!; \
 	step $(MAKE) top-final; \
+	wait $$engine || failed="$$failed\n  signoff run signoff/zipper_engine.toml"; \
+	tail -n 3 build/signoff_engine.log; \
 	step signoff run signoff/zipper_decoder.toml -j $(SIGNOFF_JOBS); \
 	step $(MAKE) flat-timing; \
 	step $(MAKE) correlate-rc-engine correlate-rc-top; \
