@@ -120,9 +120,10 @@ set egress_x [expr {[[$block getCoreArea] xMax] / double($dbu) - 2.0}]
 set egress_region [clock_buffer clock_tap_egress $egress_x [expr {$trunk_y + 1.0}] $port_net]
 lappend regions $egress_region
 lappend taps [$block findInst clock_tap_egress]
+set egress_register {^out_\w+(\\?\[\d+\\?\])?_reg$}
 foreach inst [$block getInsts] {
     set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || ![regexp {^out_\w+(\\?\[\d+\\?\])?_reg$} [$inst getName]]} {
+    if {$iterm eq "NULL" || ![regexp $egress_register [$inst getName]]} {
         continue
     }
     foreach driver [[$iterm getNet] getITerms] {
@@ -166,6 +167,29 @@ set_wire_rc -clock -layer $tech(zipper_decoder,clock_wire)
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
     -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 18 -balance_levels -delay_buffer_derate 0 \
     -repair_clock_nets
+
+# Take out the tree builder's delay buffers. In top run 36 it put three ahead of the east
+# column's register tree and one ahead of a gate (72 and 42 ps), to match the gated branches.
+# That made the east column the latest region, and every engine pin then took two delay stages
+# to follow it. The leaves are balanced below instead.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+}
+puts "clock: removed $removed delay buffers of the tree builder"
 
 # Move each leaf buffer to the middle of its registers. The tree builder puts a gated tree's
 # branch points in the middle of its registers' bounding box, which for a gate whose registers
@@ -473,22 +497,25 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 }
 
 # Branch the H-tree from the centre to the middle of each engine pair, and from there to both
-# engine pins, so that every engine pin sees the same wire and the same two buffers. Each branch
-# also feeds its engines' region taps, and the east branch the egress tap. Run 12's first tree
-# had a third level of one buffer per engine, which put the engine pins 35 ps later.
+# engine pins, so that every engine pin sees the same wire and the same two buffers. Run 12's
+# first tree had a third level of one buffer per engine, which put the engine pins 35 ps later.
+# The region taps hang on a buffer of their own beside each branch buffer, the egress tap on the
+# east one. With the taps on the branch nets, the outer engine pins came 20 to 30 ps after the
+# inner ones at global route (top run 36 and a trial after it).
 set root [clock_buffer clock_htree_root $centre $trunk_y $net]
 lappend trunk_nets $root
 foreach pair {{0 1} {2 3}} side {west east} {
     lassign $pair first second
     set middle [expr {([lindex $pin_x $first] + [lindex $pin_x $second]) / 2.0}]
     set branch [clock_buffer clock_htree_$side $middle $trunk_y $root]
-    lappend trunk_nets $branch
+    set feed [clock_buffer clock_htree_${side}_taps $middle [expr {$trunk_y - 2.0}] $root]
+    lappend trunk_nets $branch $feed
     foreach index $pair {
         [[lindex $engine_pins $index 0] findITerm $clock_port] connect $branch
-        [[lindex $taps $index] findITerm A] connect $branch
+        [[lindex $taps $index] findITerm A] connect $feed
     }
 }
-[[$block findInst clock_tap_egress] findITerm A] connect $branch
+[[$block findInst clock_tap_egress] findITerm A] connect $feed
 puts "clock: trunk of $stages buffers from x $start to $centre um at y $trunk_y um, H-tree to [llength $engines] engines"
 
 # Route the trunk and the H-tree with double spacing
@@ -582,11 +609,11 @@ proc undelay {tap} {
 # Balance each region's registers against the engines' registers, which see the clock at the
 # engine pin arrival plus the engine's own mean insertion. The top's registers are aimed
 # top_lead ahead of that, and the egress registers egress_lead ahead. A late region loses a
-# delay stage, and then every engine pin gets one, as long as the engines stay clear of the
-# insertion limit. An early region gets a delay stage ahead of its tap. An early region
-# gets a delay stage ahead of its tap.
+# delay stage, and an early region gets one ahead of its tap. The engine pins take no delay
+# stage, so that the egress registers can lead them. A region that stays late is brought in at
+# its leaves below.
 set handle [open $engine_report]
-if {![regexp {clock slow registers \d+\s+latency min [\d.]+ mean ([\d.]+) max ([\d.]+)} [read $handle] -> engine_insertion engine_latest]} {
+if {![regexp {clock slow registers \d+\s+latency min [\d.]+ mean ([\d.]+)} [read $handle] -> engine_insertion]} {
     error "clock: no slow clock latency in $engine_report"
 }
 close $handle
@@ -620,13 +647,6 @@ for {set stage 1} {$stage <= $tap_stages_max} {incr stage} {
         if {[undelay $tap]} {
             puts "clock: $late_region loses a delay stage"
             set changed 1
-        } elseif {$engine_arrival + $engine_latest + $delay_stage < $engine_insertion_cap} {
-            foreach entry $engine_pins {
-                set engine [lindex $entry 0]
-                delay_ahead [$engine findITerm $clock_port] clock_[$engine getName]_delay_$stage
-            }
-            puts "clock: every engine pin gets a delay stage"
-            set changed 1
         } else {
             puts "clock: $late_region stays [format %.1f $late] ps late"
         }
@@ -652,6 +672,7 @@ proc leaf_arrivals {clock} {
     global_route -allow_congestion
     estimate_parasitics -global_routing
     set leaves [dict create]
+    set ::leaf_region [dict create]
     set engine {}
     set all {}
     dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
@@ -671,7 +692,11 @@ proc leaf_arrivals {clock} {
         lappend all $time
         foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
-                dict lappend leaves [[$iterm getInst] getName] $time
+                set leaf [[$iterm getInst] getName]
+                dict lappend leaves $leaf $time
+                if {![dict exists $::leaf_region $leaf]} {
+                    dict set ::leaf_region $leaf [region_of $inst]
+                }
             }
         }
     }
@@ -680,15 +705,24 @@ proc leaf_arrivals {clock} {
     return [list $engine_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $means]
 }
 
-# Feed a late leaf from its parent's input, one buffer higher up its own branch. A parent left
-# without loads is removed, since the router cannot reach a pin that no guide visits.
+# Feed a late leaf or gate from its parent's input, one buffer higher up its own branch. The
+# parent is a tree buffer or a delay stage from an earlier round, which a leaf that turns late
+# once its neighbours have moved must be able to shed. A parent left without loads is removed,
+# since the router cannot reach a pin that no guide visits. A leaf is never moved onto a gate's
+# output: in top run 35 the gearbox's held_bits gate came to drive 17 leaves so, with 128 ps of
+# slew, and its leaves stayed late.
 proc skip_parent {leaf} {
     set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
     set net [$input getNet]
     foreach iterm [$net getITerms] {
         set parent [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match clkbuf* [$parent getName]]} {
+        if {[$iterm isOutputSignal] && ([string match clkbuf* [$parent getName]]
+                || [string match clock_leaf_delay_* [$parent getName]])} {
             set upstream [[$parent findITerm A] getNet]
+            set grandparent [$upstream getFirstOutput]
+            if {$grandparent ne "NULL" && [string match ICG* [[[$grandparent getInst] getMaster] getName]]} {
+                return 0
+            }
             $input disconnect
             $input connect $upstream
             if {[llength [$net getITerms]] == 1} {
@@ -717,16 +751,32 @@ proc balance_leaves {clock} {
         puts [format "clock: %s round %d, leaves from %.1f to %.1f ps against %.1f ps" $clock $round \
             [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
         set changed 0
+        set hoisted {}
         dict for {name mean} $leaf_means {
             set leaf [$::block findInst $name]
             if {$leaf eq "NULL" || [string match clock_tap_* $name] || [string match clock_htree_* $name]} {
                 continue
             }
-            if {$mean < $target - $::leaf_tolerance} {
+            set aim $target
+            if {$clock eq $::clock_port && [dict get $::leaf_region $name] eq "clock_tap_egress"} {
+                set aim [expr {$target + $::top_lead - $::egress_lead}]
+            }
+            if {$mean < $aim - $::leaf_tolerance} {
                 set pin [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
                 delay_ahead [$leaf findITerm $pin] clock_leaf_delay_${clock}_${round}_[incr changed] $::leaf_delay_buffer
-            } elseif {$clock eq $::clock_port && $mean > $target + $::leaf_tolerance && [skip_parent $leaf]} {
-                incr changed
+            } elseif {$clock eq $::clock_port && $mean > $aim + $::leaf_tolerance} {
+                if {[skip_parent $leaf]} {
+                    incr changed
+                    continue
+                }
+
+                # Feed a late leaf's gate from higher up instead, once a round
+                set gate [gate_of $leaf]
+                if {$gate ne "" && $gate ni $hoisted && [skip_parent [$::block findInst $gate]]} {
+                    lappend hoisted $gate
+                    incr changed
+                    puts "clock: $gate fed one buffer higher for its leaf $name"
+                }
             }
         }
         if {!$changed} {
@@ -767,6 +817,9 @@ dict for {name mean} $leaf_means {
 }
 foreach name [port_registers] {
     if {![dict exists $arrival $name] || abs([dict get $arrival $name] - $top_mean) <= $port_tolerance} {
+        continue
+    }
+    if {[regexp $egress_register [lindex [split $name /] 0]]} {
         continue
     }
     set pin [dict get $clock_pins $name]

@@ -50,6 +50,21 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^(SDF|DFF)} [[[lindex $chain end] getMaster] getName]]} {
         error "place: no register behind port [$bterm getName]"
     }
+
+    # Give the register and its inverter the strongest drive of their kind, and the whole chain
+    # SLVT. At global route this took the clock-to-port delay from 119.5 ps (SDFHx1, INVx1 and
+    # BUFx2 in LVT) to 75.3 ps, with 15.6 ps of hold left at the port at FF.
+    foreach inst $chain {
+        set name [[$inst getMaster] getName]
+        regsub {^SDFHx\d+_} $name SDFHx4_ name
+        regsub {^INVx\d+_} $name INVx2_ name
+        regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL name
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "place: no master $name"
+        }
+        $inst swapMaster $master
+    }
     set x $pin_x
     foreach inst $chain {
         set x [expr {$x - [[$inst getMaster] getWidth]}]
@@ -106,11 +121,12 @@ foreach entry $egress_registers {
 # more than data_load_distance away, and keep the buffer out of later repairs. The placement
 # estimate of such a net reads low: in trial run 25 an AOI21x1 drove out_data[72]_reg/D over
 # about 100 um, estimated at 15.8 fF after placement and extracted at 23.17 fF against the
-# cell's 23.04 fF, so the margin repair never took it up.
+# cell's 23.04 fF, so the margin repair never took it up. The buffer is a BUFx12f, because in
+# top run 35 a BUFx4f drove out_data[2]_reg/D over that wire with 355.6 ps of slew.
 set data_load_distance 40.0
 set data_buffered 0
 set data_buffers {}
-regsub {^BUFx2_} $cell BUFx4f_ data_cell
+regsub {^BUFx2_} $cell BUFx12f_ data_cell
 set data_master [[ord::get_db] findMaster $data_cell]
 if {$data_master eq "NULL"} {
     error "place: no master $data_cell"

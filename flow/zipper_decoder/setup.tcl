@@ -107,25 +107,21 @@ set leaf_distance 10.0
 # A leaf buffer's registers span at most 60 um (half perimeter), in runs of 40 um
 set leaf_span 60.0
 set leaf_group_span 40.0
-# The latest engine register is held 15 ps inside the specification's 595 ps insertion limit,
-# after one more delay stage. With 30 ps, run 13 aimed the top's leaves at 542 ps, under their
-# latest natural leaf, and the leaf balancing then moved leaves up and down without settling.
-set engine_insertion_cap 580.0
-set delay_stage 19.0
 # A delay stage adds about 19 ps, so the tolerance is half that, or a tap flips between early and late
 set tap_tolerance 10.0
 set leaf_tolerance 10.0
-set leaf_rounds_max 6
+set leaf_rounds_max 10
 set register_distance 30.0
 # A port register further than port_tolerance from the top's mean moves to a leaf within
 # port_leaf_tolerance of it, which leaves room under sign-off's 47 ps (5% of the period) for the
 # change from global-route estimates to extraction.
 set port_tolerance 30.0
 set port_leaf_tolerance 15.0
-# The top's registers and the egress registers are aimed at the engines' register mean, so that
-# every dec_clk register stays within 100 ps of every other and the egress registers stay near
-# the top's own mean. The top's deepest region tree (the east column, about 330 ps below its tap)
-# leaves no room to clock the egress registers early enough for the 533 ps output budget from
-# the clock pin edge while the hierarchy stays within 100 ps, so no lead is set.
-set top_lead 0.0
-set egress_lead 0.0
+# The top's registers, the egress registers among them, lead the engines' register mean by
+# 15 ps, so that egress data reaches the ports within 533 ps of the clock pin edge while every
+# dec_clk register stays within 100 ps of every other. The egress registers keep to the top's
+# own mean, because the output budget's minimum counts from the mean arrival, and egress
+# registers that led it took a hold delay cell of 118 to 135 ps on their port paths at global
+# route in trials with 25 and 45 ps of lead.
+set top_lead 15.0
+set egress_lead 15.0
