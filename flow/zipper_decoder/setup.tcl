@@ -75,8 +75,8 @@ set mesh_cut_pitch 0.114
 
 # Global route
 # Run 11 routed with hold 17 ps worse than its global-route estimate on the status registers.
-# The margin stays below that, because the egress registers lead the top's mean and a larger
-# margin puts hold buffers on the egress paths.
+# The margin stays below that, because the egress port paths keep only about 16 ps of hold at
+# FF against the mean arrival, and a larger margin puts hold buffers on them.
 set grt_hold_margin 12
 
 # ECO
