@@ -920,20 +920,30 @@ local tree at the west edge.
 
 The top's own ``dec_clk`` registers are split into four regions, one for each
 engine column, and each region's tree grows from a tap buffer below its
-engine's pin. Each clock gate is first moved to the middle of its registers,
-because the placer leaves a gate beside its enable logic. After the tree is
-built, the taps are balanced against the engines' registers, which see the
-clock at the engine pin arrival plus the engine's own mean insertion. A late
-region takes its tap from one level higher up the H-tree, and an early region
-gets delay buffers ahead of its tap. While a region is still late, every engine
-pin gets a delay buffer, but only while the engines' registers stay 30 ps
-inside the insertion limit.
+engine's pin. The egress output registers have a tap of their own. Each clock
+gate is first moved to the middle of its registers, because the placer leaves a
+gate beside its enable logic. The region taps hang on a buffer of their own
+beside each H-tree branch buffer, so that the branch nets carry only the engine
+pins and every engine pin sees the same wire.
+
+After the tree is built, the tree builder's delay buffers are taken out, and
+the taps are balanced against the engines' registers, which see the clock at
+the engine pin arrival plus the engine's own mean insertion. The top's
+registers are aimed 15 ps ahead of that. An early region gets delay buffers
+ahead of its tap, a late region loses them, and the engine pins get none. Each
+leaf buffer is then balanced in the same way. An early leaf gets a delay buffer
+ahead of it, and a late leaf is fed from one buffer higher up its branch, or,
+below a clock gate, the gate is.
 
 Egress data must be at the output port 941 - 380 - 28 = 533 ps after the edge
-at the ``dec_clk`` pin. Clock to output, the output buffer and the derates take
-about 100 ps, so the egress output registers need an insertion of about 430 ps.
-The specification's skew limit of 100 ps then holds every other register to
-about 530 ps.
+at the ``dec_clk`` pin. Each egress output register is an ``SDFHx4`` with an
+``INVx2`` and the port buffer behind it, all in SLVT, about 75 ps from clock to
+port at SS, so the egress output registers need an insertion of at most about
+455 ps. They stay at the top's mean arrival, because the output budget's
+minimum counts from that mean and a register that leads it needs a hold delay
+cell on its port path. The whole top therefore leads the engines, and the
+specification's skew limit of 100 ps holds every engine register within 100 ps
+of the earliest top register.
 
 .. list-table:: Insertion budget at SS
    :header-rows: 1
@@ -942,15 +952,14 @@ about 530 ps.
    * - Item
      - ps
    * - trunk and H-tree, pin to engine clock pins (about 410 um of wire)
-     - about 180
+     - about 200
    * - engine tree
-     - about 340
+     - about 250 to 300
    * - engine registers
-     - about 520
-   * - egress output registers, early tap near the east end
-     - about 430
-   * - other top registers, taps matched to the engines
-     - 430 to 530
+     - about 450 to 500
+   * - top registers, the egress output registers among them, 15 ps ahead
+       of the engines' mean
+     - 420 to 470
    * - skew across the hierarchy (the specification's limit)
      - 100
    * - insertion to any register (the specification's limit)
@@ -960,11 +969,7 @@ The sign-off tool's notes for ASAP7 report stock trees of up to 480 ps inside
 a block, so the engine tree uses M5 clock wire estimates and ``BUFx12``-class
 buffers. Its latency is checked in the engine's own run. The bank clock pins are taken off
 the tree before CTS and hung on the register tree after it, to cut the hold
-buffers that the banks need. The path into the egress output registers gives
-up about 90 ps to the early tap, so the gearbox's last stage must leave that
-margin. The clock script of run 11 does not build the early tap yet, and flat
-timing fails this budget there.
-
+buffers that the banks need.
 
 Power
 =====

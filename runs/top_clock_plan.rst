@@ -86,3 +86,67 @@ the earliest top register, and every egress register within 47 ps of the top's
 mean for sign-off's port skew, the egress registers are clocked at about
 550 ps and their data reaches the pin after about 640 ps, against 533 ps. Run
 13 takes trial 6, with the same leaf balancing added for ``dsp_clk``.
+
+Trials ahead of run 37
+======================
+
+Top run 35 missed the flat skew limit by 5.9 ps and the egress budget by
+102.8 ps. Its trace showed the cause of both. The east column's region tree
+(``clock_tap_3``, the gearbox, the status reply and the counters) carried the
+tree builder's delay buffers, three ahead of its register tree and one ahead of
+the ``held_bits`` gate, and leaf balancing had moved 17 leaves of that gate onto
+the gate's own output, where they saw 128 ps of slew. The region stayed about
+25 ps late at global route, so every engine pin took two delay stages (about
+40 ps) to follow it, and every other region then took delay stages to follow
+the engines. The egress registers were clocked at 517.8 ps, four tap delay
+stages and a leaf delay stage after their natural arrival.
+
+Six trials were taken through the clock tree and global route on top run 36's
+placement (engine run 31's views, the flow of ``2c26106`` with the changes
+below, 6 threads) in a scratch build. Arrivals are at SS on global-route
+parasitics, midway between early and late, from the flow's own report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Trial
+     - Change
+     - Result at global route
+   * - A
+     - tree builder's delay buffers taken out (31), no delay stages on the
+       engine pins, a late gated leaf moves its gate one buffer up, egress
+       registers aimed 45 ps ahead of the engines
+     - top registers 441.6 to 540.3 ps, engine pins 217.8 to 246.9 ps; the
+       egress path took a 118.6 ps hold delay cell, because the output
+       budget's minimum counts from the top's mean arrival
+   * - B
+     - as A without the egress lead, and the region taps on a buffer of their
+       own beside each H-tree branch buffer
+     - engine pins 219.2 to 219.3 ps; top registers 463.4 to 506.0 ps against
+       engine registers at about 480 ps; egress clock 501.0 ps late and
+       119.5 ps from clock to port
+   * - C
+     - as B, egress chain SDFHx4 and INVx2, egress lead 25 ps
+     - a 134.8 ps hold delay cell on the egress path again, 26 port registers
+       over 47 ps from the top's mean
+   * - D
+     - as C, with the whole top 15 ps ahead of the engines instead
+     - top registers 447.7 to 499.3 ps, no hold cell on the egress path,
+       93.8 ps from clock to port, 24.8 ps of hold at the port at FF
+   * - E
+     - as D, egress chain in SLVT
+     - top registers 457.7 to 518.1 ps; late leaves could not shed a delay
+       stage that an earlier round had given them
+   * - F
+     - as E, a leaf can shed its own delay stage, ten rounds
+     - top registers 458.1 to 517.6 ps against engine registers from about
+       463 to 513 ps, port registers within 23.9 ps of the mean, 75.3 ps from
+       clock to port, 15.6 ps of hold at the port at FF, 390 SLVT cells
+
+Run 37 takes trial F. A sign-off run of the clocks check on run 35 with the
+egress registers listed under ``[[timing.offset]]`` showed that sign-off then
+leaves them out of the port-register check (``130 listed registers are not
+held to the mean arrival``). The entry was not kept, since the port hold
+against the mean arrival, and not that check, is what keeps the egress
+registers at the top's mean.
