@@ -1,6 +1,6 @@
 name,figure,value
 zipper_decoder,bench_coded_gbps,120.078
-zipper_decoder,cell_area_um2,1681.34
+zipper_decoder,cell_area_um2,1747.34
 zipper_decoder,core_area_um2,63872.1
 zipper_decoder,die_area_um2,65598.3
 zipper_decoder,excepted_endpoints,170

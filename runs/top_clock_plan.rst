@@ -87,7 +87,7 @@ mean for sign-off's port skew, the egress registers are clocked at about
 550 ps and their data reaches the pin after about 640 ps, against 533 ps. Run
 13 takes trial 6, with the same leaf balancing added for ``dsp_clk``.
 
-Trials ahead of run 37
+Trials ahead of run 38
 ======================
 
 Top run 35 missed the flat skew limit by 5.9 ps and the egress budget by
@@ -144,7 +144,7 @@ parasitics, midway between early and late, from the flow's own report.
        463 to 513 ps, port registers within 23.9 ps of the mean, 75.3 ps from
        clock to port, 15.6 ps of hold at the port at FF, 390 SLVT cells
 
-Run 37 takes trial F. A sign-off run of the clocks check on run 35 with the
+Top run 38 takes trial F. A sign-off run of the clocks check on run 35 with the
 egress registers listed under ``[[timing.offset]]`` showed that sign-off then
 leaves them out of the port-register check (``130 listed registers are not
 held to the mean arrival``). The entry was not kept, since the port hold
