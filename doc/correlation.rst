@@ -696,3 +696,122 @@ ideal latency and the engine clock pins none. Its worst paths are then the
 engines' ``scan_in`` pins, fed from the top's ports through one buffer, which
 pass after the tree, so placement is pessimistic where run 30 read 79.4 ps of
 optimism.
+
+
+Engine run 37 and top run 38, the sign-off run
+==============================================
+
+These are the runs of the sign-off run (``make signoff`` on ``49d101a``, with
+the engine's stages built on ``2c26106``). The top runs on the fit written from
+run 35, and the engine on its own fit of run 10. ``make correlate-rc-engine``
+reads 3,102 engine nets over 20 um (164,223.7 um routed) and
+``make correlate-rc-top`` 1,426 top nets (81,394.2 um). Ratios are estimate
+over extraction, and every layer passes at both levels.
+
+.. list-table:: Engine run 37, estimate over extraction per layer
+   :header-rows: 1
+
+   * - Layer
+     - Share of length
+     - R
+     - C
+     - Within 5%
+   * - M2
+     - 10.9%
+     - 1.011
+     - 1.000
+     - yes
+   * - M3
+     - 35.7%
+     - 0.997
+     - 0.980
+     - yes
+   * - M4
+     - 24.8%
+     - 1.000
+     - 0.993
+     - yes
+   * - M5
+     - 28.6%
+     - 1.001
+     - 1.005
+     - yes
+
+.. list-table:: Top run 38, estimate over extraction per layer
+   :header-rows: 1
+
+   * - Layer
+     - Share of length
+     - R
+     - C
+     - Within 5%
+   * - M2
+     - 9.4%
+     - 0.997
+     - 0.964
+     - yes
+   * - M3
+     - 21.6%
+     - 1.001
+     - 1.003
+     - yes
+   * - M4
+     - 11.3%
+     - 1.000
+     - 0.988
+     - yes
+   * - M5
+     - 22.1%
+     - 1.000
+     - 0.956
+     - yes
+   * - M6
+     - 23.0%
+     - 1.000
+     - 1.039
+     - yes
+   * - M7
+     - 12.7%
+     - 0.999
+     - 1.042
+     - yes
+
+The refit took M6 C from 0.934 to 1.039 of extraction, and M5 and M7 moved by
+about 4 points with this run's routing, so the top's fit is close to the
+limit on three layers and is refitted from each sign-off run.
+
+.. list-table:: Stage WNS and optimism against sign-off (ps), sign-off run
+   :header-rows: 1
+
+   * - Stage
+     - Engine WNS
+     - Engine optimism
+     - Top WNS
+     - Top optimism
+   * - placement
+     - +5.3
+     - -4.0
+     - -83.6
+     - -89.4
+   * - clock tree
+     - +16.3
+     - +7.0
+     - +21.1
+     - +15.3
+   * - global route
+     - -12.1
+     - -21.4
+     - -1.1
+     - -6.9
+   * - detailed route, not a target stage
+     - -8.4
+     - -17.7
+     - -8.6
+     - -14.4
+   * - sign-off
+     - +9.3
+     - reference
+     - +5.8
+     - reference
+
+Both levels pass the 47 ps limit at every target stage.

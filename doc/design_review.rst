@@ -199,18 +199,19 @@ C1 to C7 are open unless the last column names a fix that is in.
        520 ps, so egress data reaches the port near 620 ps after the pin edge,
        against 533 ps.
      - serious
-     - The egress registers need a lead of at least 87 ps while every other
-       register stays within 100 ps, which takes delay out of the trunk or the
-       engine tree. Open, listed in ``signoff/pending``.
+     - The engine pins take no delay stage, the tree builder's delay buffers
+       are taken out, the whole top leads the engines by 15 ps, and each
+       egress chain is an ``SDFHx4``, an ``INVx2`` and the port buffer in
+       SLVT. Flat timing of runs 37 and 38 puts egress data at the pins at
+       most 493.5 ps after the pin edge, with 93.2 ps of skew.
      - ``make flat-timing``, egress budget
    * - C2
      - The engines take a delay stage while their mean plus the tolerance is
        under the 565 ps cap, so a mean of 554 ps becomes about 573 ps, and no
        check reads the engines' latest register.
      - moderate
-     - The engines take a stage only while their latest register plus one
-       stage stays under the cap. Runs 14 and 17 held the engines' register
-       mean at 556.1 and 548.7 ps at the tree step.
+     - The engine pins no longer take delay stages. Flat timing of runs 37
+       and 38 puts every register at most 457.2 ps after the pin edge.
      - ``make flat-timing``, insertion to every register
    * - C3
      - The FIFO clock buffers hang on their nearest leaf's input before the

@@ -164,13 +164,13 @@ meets the first (581.2 ps at ``out_data[40]_reg``) and misses the second
 the same run gives 298.5 to 394.7 ps on ``dec_clk`` and 62.8 to 83.5 ps on
 ``dsp_clk``.
 
-The latest figures come from flat timing of top run 35 with engine run 31.
-Every ``dec_clk`` sink lies between 438.6 and 544.5 ps (mean 466.7 ps) at SS,
-within the 595 ps limit, but the skew across the hierarchy is 105.9 ps,
-because the engine's own tree takes 244.3 to 293.4 ps (mean 260.8 ps) there
-while the gearbox's gated leaves at the top reach 544.5 ps. ``dsp_clk`` takes
-173.1 to 249.3 ps. The table above is not yet redrawn from that run.
-
+The latest figures come from flat timing of top run 38 with engine run 37,
+the sign-off run. Every ``dec_clk`` sink lies between 358.6 and 457.2 ps
+(mean 416.5 ps) at SS, and the skew across the hierarchy is 93.2 ps at SS and
+81.6 ps at FF. The engine pins see the clock within 1.8 ps of each other
+(182.6 to 184.4 ps), and the engine's own tree takes 244.6 to 295.7 ps (mean
+261.9 ps) in its own run. ``dsp_clk`` takes 236.5 to 308.5 ps. The table
+above is not yet redrawn from that run.
 
 Port timing
 ===========
@@ -236,10 +236,9 @@ uncertainty 8 ps on both.
 In terms of the clock at the block's pins, the mean arrival is added to the
 budgets. Ingress data may change only from the mean arrival to 480 ps after it,
 and egress data changes only from the mean arrival to 941 - 28 - 380 = 533 ps
-after it. Sign-off of run 11 gives the means below, and they will be replaced
-by the sign-off run's figures.
+after it. Sign-off of top run 38 gives the means below.
 
-.. list-table:: Mean port register arrival and data windows at the pins (run 11)
+.. list-table:: Mean register arrival and data windows at the pins (top run 38)
    :header-rows: 1
    :widths: 14 10 30 46
 
@@ -249,35 +248,35 @@ by the sign-off run's figures.
      - Data changes only between (ps after each pin edge)
    * - ``dsp_clk``
      - SS
-     - 120.0, over 386 registers
-     - 120.0 and 600.0 (ingress)
+     - 277.5, with 386 port registers
+     - 277.5 and 757.5 (ingress)
    * - ``dsp_clk``
      - TT
-     - 89.1
-     - 89.1 and 569.1 (ingress)
+     - 205.2
+     - 205.2 and 685.2 (ingress)
    * - ``dsp_clk``
      - FF
-     - 71.7
-     - 71.7 and 551.7 (ingress)
+     - 163.2
+     - 163.2 and 643.2 (ingress)
    * - ``dec_clk``
      - SS
-     - 524.0, over 133 registers
-     - 524.0 and 1057.0 (egress)
+     - 404.1, with 133 port registers
+     - 404.1 and 937.1 (egress)
    * - ``dec_clk``
      - TT
-     - 408.1
-     - 408.1 and 941.1 (egress)
+     - 321.0
+     - 321.0 and 854.0 (egress)
    * - ``dec_clk``
      - FF
-     - 341.7
-     - 341.7 and 874.7 (egress)
+     - 274.2
+     - 274.2 and 807.2 (egress)
 
 The specification also sets a tighter egress target in pin terms. Egress data
 must be at the pins 533 ps after the ``dec_clk`` pin edge (Zipper Decoder
-Specification, section Clock insertion), which calls for an early tap on the
-egress registers. Run 11 has no such tap, and flat timing puts egress data at
-the pins up to 930.6 ps after the pin edge. Until the early tap is built, time
-the PCS against the mean arrival as sign-off does.
+Specification, section Clock insertion). The top's registers lead the engines
+for this, and the egress chains are fast SLVT cells. Flat timing of run 38
+puts egress data at the pins at most 493.5 ps after the pin edge at SS
+(``out_valid``), so the PCS can take either window.
 
 Inside the block each engine port has 400 ps outside the engine, derived in
 the Zipper Decoder Specification, section Port budgets. Each clock-domain

@@ -374,6 +374,26 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 0 router markers
      - 11,069 after route
      - 1,666.5 after route
+   * - 37
+     - engine, ``2c26106`` (sign-off run)
+     - sign-off; routing fails on one M4 marker
+     - +9.3
+     - 0
+     - +2.2
+     - 0
+     - 1 router marker
+     - 27,387
+     - 4,416.4
+   * - 38
+     - top, ``49d101a`` with engine run 37 (sign-off run)
+     - sign-off; ir open, levels fails on engine run 37
+     - +5.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 11,585
+     - 1,747.3
 
 Records
 =======
@@ -400,6 +420,17 @@ Records
 - Top runs 28 and 30, the egress data buffers
 - Engine run 31, slew repaired at global route
 - Top runs 32 to 35, the ECO on dont_touch cells and the gated chain head
+- Top clock plan (trials ahead of run 38)
+- Engine run 37, the sign-off rebuild and one M4 marker
+- Top run 38, the clock plan of trial F and the sign-off run
+
+Runs 37 and 38 are the sign-off run: ``make engine-views`` in a fresh clone
+with an empty build folder, then ``make signoff`` in the same clone on
+``49d101a``, whose commits after ``2c26106`` change no input of the engine.
+It took 2 hours 45 minutes for the engine (detailed route 8,981 s) and
+1 hour 30 minutes for the top, both sign-off runs and the own scripts. The
+release runs of sign-off on the same databases are recorded in the run records
+of runs 37 and 38.
 
 Run 22 is an engine run on the flow of ``fae2b73``, which added a fanout cap of
 40 to placement's repairs. Placement read +4.2 ps with ideal clocks (run 21:

@@ -9,71 +9,81 @@ four hard-decision iterations of an extended BCH(256,239) zipper code, and hands
 and status, and the egress gearbox. It places four copies of the hardened engine
 partition `zipper_engine`, each with a 256-row window in eight SRAM macros.
 
-![Routed top of run 35, the four engines in a row and the FIFO macros along the south band](doc/images/zipper_decoder_routed.png)
+![Routed top of run 38, the four engines in a row and the FIFO macros along the south band](doc/images/zipper_decoder_routed.png)
 
-![Routed engine of run 31, the eight window banks in two rows](doc/images/zipper_engine_routed.png)
+![Routed engine of run 37, the eight window banks in two rows](doc/images/zipper_engine_routed.png)
 
-The design is not signed off. The engine is: engine run 31 (`5edae24`, built
-from an empty build folder) gives SIGNOFF PASS, and `signoff run --release`
-on it passes too. The top is not. Top run 35 (`2a46cdd`, on engine run 31's
-views) gives SIGNOFF FAIL with 26 checks passing. Sign-off fails on one data
-pin over the slew limit (`out_data[2]_reg/D`, 355.6 ps against 320 ps) and on
-the clock slew of one register at TT (124.3 ps against 60 ps), and the static
-IR drop stays open after three recorded attempts. The figures below come from
-the runs listed in [runs/runs.rst](runs/runs.rst), each with its commit, with
-the project's own scripts run on those databases. `make ci` passed on a clean
-checkout of commit 988c04f with an empty home folder. `make signoff` has not
-been run from a clean checkout, and release 1.0 has not been made.
+The design is not signed off. The figures below come from one `make signoff`
+in a fresh clone with an empty build folder (engine run 37 and top run 38,
+listed in [runs/runs.rst](runs/runs.rst)). The engine's stages were built
+there by `make engine-views` on commit `2c26106`, and `make signoff` then ran
+on commit `49d101a`, which changes none of the engine's inputs, so the
+engine's stamps stood. The sign-off pending file and the record of figures
+were updated after that run in `06f7626`.
+
+- Engine run 37 gives SIGNOFF FAIL with 27 checks passing. Routing fails on
+  one M4 spacing marker between a net and a window bank's face, which detailed
+  route left. Every other check passes. Engine run 31 (`5edae24`) passed every
+  check, but the top of this run is built on run 37.
+- Top run 38 gives SIGNOFF FAIL with 24 checks passing. The static IR drop
+  stays open after three recorded attempts, levels fails because it reads the
+  engine's failing run, and electrical, clocks and record failed only because
+  the pending rows and the recorded cell area predated this run, whose slew
+  and clock slew pass (the rows and the record were then updated).
+- Every own script of the sign-off run passes: flat timing at SS and FF in
+  both modes (skew 93.2 ps, egress data at the pins 493.5 ps after the clock
+  pin edge), both correlation targets at both levels, the level report, the
+  scan shift simulation through every chain and the four-state check.
+
+`make ci` passed on a clean checkout of commit 988c04f with an empty home
+folder. The release runs of sign-off (`signoff run --release`) are recorded in
+[runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed, and the release run (`--release`) passes | engine run 31 |
-| Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; electrical and clocks failed on one pin each, ir open | top run 35 |
-| Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 35, workload run |
-| Engine and top benches | all pass | pass | engine run 31, top run 35, CI on 988c04f |
-| Gate-level runs of the top from three random starts and all ones | all pass | pass (18 of 18 items) | top run 35 |
-| Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | engine run 31, top run 35 |
-| Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | engine run 31, top run 35 |
-| Engine setup and hold, extracted, SS and FF, both modes | no violation | +12.2 ps and +2.1 ps | engine run 31 |
-| Top setup and hold, extracted, SS and FF, both modes | no violation | +5.0 ps and +2.5 ps | top run 35 |
-| Slew and capacitance, engine / top | Liberty and SDC limits | engine passes every pin (worst slew 302 ps against 320 ps) / top: `out_data[2]_reg/D` at 355.6 ps | engine run 31, top run 35 |
-| `dec_clk` insertion delay to any register, flat, SS | at most 595 ps | 438.6 to 544.5 ps | run 35 with engine run 31 |
-| Clock skew across the hierarchy, flat | at most 100 ps | 105.9 ps over the registers (run 30: 84.1 ps) | run 35 with engine run 31 |
-| Egress data at the port after the `dec_clk` pin edge, flat, SS | at most 533 ps | 635.8 ps (run 30: 738.3 ps) | run 35 with engine run 31 |
-| Hold and setup, flat, SS and FF | no violation | setup passes (+5.0 ps at SS); hold misses by 0.2 ps at FF in func on one path from a port into `u_engine0` | run 35 with engine run 31 |
-| Clock slew at TT, engine / top | at most 60 ps | engine 32.4 ps / top 124.3 ps on `u_egress_gearbox.held_bits[12]_reg/CLK`, every other pin within 60 ps | engine run 31, top run 35 |
-| Port registers from their clock's mean, SS | at most 47 ps (`dec_clk`), 53.3 ps (`dsp_clk`) | engine 20.1 ps / top 22.4 ps and 47.8 ps | engine run 31, top run 35 |
-| Engine insertion and skew alone, SS | about 340 ps in the budget | 244.3 to 293.4 ps (mean 260.8), 49.1 ps | engine run 31 |
-| Static IR drop, engine / top | 0.5% / 2.5% | engine 0.397% on VDD and 0.440% on VSS / top 3.342% on VDD and 4.622% on VSS; three top grids recorded, the one that met 2.5% took the M6 and M7 tracks over the engines and was withdrawn (run 15) | engine run 31, top run 35 |
-| Power at TT, engine / top | none | 86.1 mW / 389.9 mW for the whole block | engine run 31, top run 35 |
-| DRC and LVS | clean | engine clean (DRC in 36 of 126 windows) / top clean (DRC in 136 of 680 windows) | engine run 31, top run 35 |
-| Pre-route R and C against extraction, nets over 20 um | within 5% | engine within 2.5% on M2 to M5; top within 2.0% on M2 to M5 and M7, M6 C at 0.934 | engine run 31, top run 35 |
-| WNS after placement, CTS and global route against sign-off | at most 47 ps optimistic | engine -6.9, 4.1 and -2.6 ps; top -91.7, 14.6 and 12.7 ps | engine run 31, top run 35 |
-| Top channels | at most 12 um | widest channel 12.0 um, north and south bands 11.76 and 12.0 um | top run 35 |
-| SLVT share | at most 28% of cells | 0 of 27,334 engine cells, 7 of 11,042 at the top | engine run 31, top run 35 |
-| Engine cells (estimate 24,000, design review 28,000 to 31,000) | planned size | 22,925 synthesized, 27,334 routed | engine run 31 |
-| Top cells (estimate 14,000 of its own logic) | planned size | 8,154 synthesized (with its 10 macros), 11,042 routed | top run 35 |
-| Cells of the whole block (requirements: about 110,000) | none | 120,378 routed (11,042 and four engines of 27,334) | runs 31 and 35 |
+| Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, routing failed on one M4 marker (run 31: SIGNOFF PASS) | engine run 37 |
+| Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; ir open, levels failed on the engine's run, electrical, clocks and record failed on stale pending rows and the record | top run 38 |
+| Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 38, workload run |
+| Engine and top benches | all pass | pass | engine run 37, top run 38 |
+| Gate-level runs from three random starts and all ones | all pass | pass (18 of 18 items at each level) | engine run 37, top run 38 |
+| Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | engine run 37, top run 38 |
+| Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | engine run 37, top run 38 |
+| Engine setup and hold, extracted, SS and FF, both modes | no violation | +9.3 ps and +2.2 ps | engine run 37 |
+| Top setup and hold, extracted, SS and FF, both modes | no violation | +5.8 ps and +7.3 ps | top run 38 |
+| Slew and capacitance, engine / top | Liberty and SDC limits | pass / pass (worst slew 318.9 ps and 301.5 ps against 320 ps) | engine run 37, top run 38 |
+| `dec_clk` insertion delay to any register, flat, SS | at most 595 ps | 358.6 to 457.2 ps | flat timing of runs 37 and 38 |
+| Clock skew across the hierarchy, flat | at most 100 ps | 93.2 ps at SS, 81.6 ps at FF (run 35: 105.9 ps) | flat timing of runs 37 and 38 |
+| Egress data at the port after the `dec_clk` pin edge, flat, SS | at most 533 ps | 493.5 ps (run 35: 635.8 ps) | flat timing of runs 37 and 38 |
+| Hold and setup, flat, SS and FF, both modes | no violation | pass (setup +5.8 ps at SS, hold +1.6 ps at FF) | flat timing of runs 37 and 38 |
+| Clock slew at TT, engine / top | at most 60 ps | 32.0 ps / 54.4 ps | engine run 37, top run 38 |
+| Port registers from their clock's mean, SS | at most 47 ps (`dec_clk`), 53.3 ps (`dsp_clk`) | engine 22.9 ps / top 34.7 ps and 41.0 ps | engine run 37, top run 38 |
+| Engine insertion and skew alone, SS | about 250 to 300 ps in the budget | 244.6 to 295.7 ps (mean 261.9), 51.2 ps | engine run 37 |
+| Static IR drop, engine / top | 0.5% / 2.5% | engine 0.398% on VDD and 0.440% on VSS / top 3.341% on VDD and 4.620% on VSS; three top grids recorded, the one that met 2.5% took the M6 and M7 tracks over the engines and was withdrawn (run 15) | engine run 37, top run 38 |
+| Power at TT, engine / top | none | 86.1 mW / 389.6 mW for the whole block | engine run 37, top run 38 |
+| DRC and LVS | clean | engine: DRC and LVS pass, routing fails on one M4 marker / top: clean (DRC in 136 of 680 windows) | engine run 37, top run 38 |
+| Pre-route R and C against extraction, nets over 20 um | within 5% | engine within 2.0% on M2 to M5; top within 4.4% on M2 to M7 (M5 C 0.956, M7 C 1.042) | engine run 37, top run 38 |
+| WNS after placement, CTS and global route against sign-off | at most 47 ps optimistic | engine -4.0, 7.0 and -21.4 ps; top -89.4, 15.3 and -6.9 ps | engine run 37, top run 38 |
+| Top channels | at most 12 um | widest channel 12.0 um, north and south bands 11.76 and 12.0 um | top run 38 |
+| SLVT share | at most 28% of cells | 1 of 27,387 engine cells, 364 of 11,585 at the top (most in the egress chains) | engine run 37, top run 38 |
+| Engine cells (estimate 24,000, design review 28,000 to 31,000) | planned size | 22,925 synthesized, 27,387 routed | engine run 37 |
+| Top cells (estimate 14,000 of its own logic) | planned size | 8,154 synthesized (with its 10 macros), 11,585 routed | top run 38 |
+| Cells of the whole block (requirements: about 110,000) | none | 121,133 routed (11,585 and four engines of 27,387) | runs 37 and 38 |
 
 ## What is closed and what is open
 
-Closed, as measured by the runs named: the engine's sign-off (SIGNOFF PASS,
-and the release run passes, engine run 31); setup and hold of both levels at
-SS and FF in both modes on extracted parasitics (engine run 31, top run 35);
-LVS at both levels; DRC of both levels in the windows that sign-off draws; the
-engine's static IR drop within its 0.5% share (0.440%); every slew and
-capacitance limit at the engine, after global route repaired slew with a 25%
-margin (engine run 31); the top's supply grid, clock-domain crossings and
-gate-level runs from every start; the port registers within 47 ps of each
-clock's mean at both levels; the `dec_clk` insertion limit in flat timing;
-stage WNS against sign-off at both levels, now that the top's placement gives
-its registers the engine's mean insertion as ideal latency; pre-route R and C
-within 5% of extraction on every layer at the engine and on every layer but
-M6 at the top; the level report at both levels, and the scan shift through
-every chain of both levels and the four-state reset check (run 35 with engine
-run 31). The specification, the reference model, the RTL of both levels, both
+Closed, as measured by the sign-off run (engine run 37, top run 38): setup and
+hold of both levels at SS and FF in both modes on extracted parasitics; LVS
+and DRC at both levels in the windows that sign-off draws; every slew and
+capacitance limit at both levels, and clock slew at TT; the port registers
+within each clock's limit of its mean; the engine's static IR drop within its
+0.5% share; the top's supply grid, clock-domain crossings and gate-level runs
+from every start; flat timing at SS and FF in both modes, with insertion,
+skew across the hierarchy and the egress budget from the pin edge; both
+correlation targets at both levels; the level report at both levels, the scan
+shift through every chain of both levels and the four-state reset check. The
+specification, the reference model, the RTL of both levels, both
 self-checking benches with their mutants, the Murphi models, and the
 constraints of both levels and modes are done, and coverage runs in CI at both
 levels. `make views` builds the hand-off views, and the integration notes, the
@@ -81,37 +91,23 @@ flow guide and the correlation record are written.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Slew at the top: `out_data[2]_reg/D` at 355.6 ps against 320 ps, driven by
-  its egress data buffer over the wire from beside the driver to the east
-  edge (top run 35). The ECO now splits such a net halfway with a buffer
-  (`20f0a95`). On run 35's routed database, outside the flow, that took the
-  pin to 23.0 ps and rerouted 6 nets to 0 markers
-  ([runs/top_run32.rst](runs/top_run32.rst)). The step splits per load pin
-  and not per net, and in top run 36, which was stopped in its ECO, it gave
-  28 pins of cells side by side a buffer each.
-- Clock slew at TT at the top: 124.3 ps on the chain head
-  `u_egress_gearbox.held_bits[12]_reg`, which the clock plan of run 35 hung on
-  its leaf's input net to bring it near the mean. Sign-off does not count that
-  register as a port register, so the move was taken out again (`f7453ef`).
-- Static IR drop at the top (3.342% and 4.622% against 2.5%) stays open after
+- Engine routing: one M4 spacing marker between net `_10467_` and the west
+  face of `u_bank_g2_p1`, which detailed route left after 64 iterations and a
+  second route of the net ([runs/engine_run37.rst](runs/engine_run37.rst)).
+  Engine run 31 routed with 0 markers. A reroute of the net on the routed
+  database, tried in a scratch build, showed 671 violations after its first
+  iteration. The next attempt is a scripted ECO that moves the two cells off
+  the bank's face, after which the top is built again on the new views.
+- The top's levels check, which fails because it reads the engine's run.
+- Static IR drop at the top (3.341% and 4.620% against 2.5%) stays open after
   three recorded attempts ([runs/top_run15.rst](runs/top_run15.rst)). Each
   engine draws 86 mW, against the 14 mW that the budget split assumed.
-- Flat timing: the skew across the hierarchy is 105.9 ps against 100 ps,
-  because engine run 31's tree is about 19 ps shallower than run 27's while
-  the gearbox's gated leaves run about 40 ps late, and one hold path from a
-  port into `u_engine0` misses by 0.2 ps at FF. The 533 ps egress budget
-  from the pin edge is not met (635.8 ps, with 118.0 ps from the register's
-  clock to the port); the egress registers are clocked about 518 ps after the
-  pin edge, and the skew limit keeps them from being clocked 100 ps earlier
-  ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)).
-- Top R and C on M6: the estimate reads 0.934 of extraction in run 35 (run
-  30 passed on the same fit). The refit goes into the next rebuild of both
-  levels.
 - Review finding C5 (scan coverage lost at the engine's asynchronous reset
   register) is open.
-- `make signoff` has not yet been run from a clean checkout, and release 1.0
-  has not been made. An engine takes about 1.5 hours from synthesis on 8
-  threads, and a top about 40 minutes on 10.
+- The top's leaf balancing took all ten rounds without settling, and the top's
+  own registers span 93.2 ps after routing, against 51.0 ps in the trial run
+  on the same flow ([runs/top_run38.rst](runs/top_run38.rst)). Flat skew
+  passes with 6.8 ps to spare.
 
 ## Tools
 
