@@ -777,8 +777,9 @@ over extraction, and every layer passes at both levels.
      - yes
 
 The refit took M6 C from 0.934 to 1.039 of extraction, and M5 and M7 C moved
-by 3.6 and 6.8 points with this run's routing, so the top's fit lies within
-5 points of the limit on three layers and is refitted from each sign-off run.
+by 3.6 and 6.8 points with this run's routing. Three layers of the top's fit
+now lie within about one point of the 5% limit, so the fit is taken again from
+each sign-off run.
 
 .. list-table:: Stage WNS and optimism against sign-off (ps), sign-off run
    :header-rows: 1
