@@ -11,8 +11,6 @@ partition `zipper_engine`, each with a 256-row window in eight SRAM macros.
 
 ![Routed top of run 38, the four engines in a row and the FIFO macros along the south band](doc/images/zipper_decoder_routed.png)
 
-![Routed engine of run 37, the eight window banks in two rows](doc/images/zipper_engine_routed.png)
-
 The design is not signed off. The figures below come from one `make signoff`
 in a fresh clone with an empty build folder (engine run 37 and top run 38,
 listed in [runs/runs.rst](runs/runs.rst)). The engine's stages were built
@@ -35,9 +33,14 @@ were updated after that run in `06f7626`.
   pin edge), both correlation targets at both levels, the level report, the
   scan shift simulation through every chain and the four-state check.
 
+Release 1.0 has not been made. The engine's routing marker is a new miss of
+this run, with one attempt behind it, so the release waits for its fix and a
+new sign-off run. The release runs of sign-off (`signoff run --release`) on
+these databases are recorded in [runs/runs.rst](runs/runs.rst). The routed
+engine of run 37 is pictured in
+[doc/images/zipper_engine_routed.png](doc/images/zipper_engine_routed.png).
 `make ci` passed on a clean checkout of commit 988c04f with an empty home
-folder. The release runs of sign-off (`signoff run --release`) are recorded in
-[runs/runs.rst](runs/runs.rst).
+folder.
 
 ## Targets and results
 
