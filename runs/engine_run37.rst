@@ -65,3 +65,16 @@ then built again.
    * - sign-off
      - SIGNOFF PASS, 29 checks
      - SIGNOFF FAIL, 27 checks pass, routing fails
+
+Release run
+===========
+
+``signoff run signoff/zipper_engine.toml --release`` on the same database,
+after ``06f7626`` listed the marker in ``signoff/pending``, gives the same
+verdict, since a release holds nothing open::
+
+    FAIL  routing      5 of 6 items passed, 423 s
+    SIGNOFF FAIL zipper_engine (not signed off): 27 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make views`` then built the engine's hand-off views from this run, and its
+own checks of the Liberty, the constraints and the abstract passed.

@@ -70,6 +70,35 @@ and hold from +1.3 to +6.0 ps with threshold swaps alone, among them two
      - +2.5
      - 11,585
 
+Sign-off
+========
+
+``signoff run signoff/zipper_decoder.toml -j 8`` in ``make signoff``::
+
+    FAIL  electrical   13 of 14 items passed, 58 s
+            fail pending/slew/*: nothing fails under the pending row zipper_decoder:electrical:slew/*: remove the row
+    FAIL  clocks       16 of 17 items passed, 226 s
+            fail pending/slew/*: nothing fails under the pending row zipper_decoder:clocks:slew/*: remove the row
+    OPEN  ir           0 of 2 items passed, 416 s
+    PASS  drc          3 of 3 items passed, 1137 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail zipper_engine: build/signoff/zipper_engine/report.json says FAIL
+    FAIL  record       15 of 16 items passed, 0 s
+            fail cell_area_um2: 1747.3, recorded as 1681.3 (within 33.6)
+    SIGNOFF FAIL zipper_decoder (not signed off): 24 passed; failed: clocks, electrical, levels, record; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The slew of ``out_data[2]_reg/D`` and the clock slew of run 35 are gone (worst
+data slew 301.5 ps at SS, worst clock slew at TT 54.4 ps), so those two pending
+rows had nothing left to hold. The cell area was recorded again with
+``signoff run --only placement --record``. ``06f7626`` takes the two rows out
+and lists the engine's marker and this level's levels check. The release run
+on the same database, after that commit::
+
+    SIGNOFF FAIL zipper_decoder (not signed off): 27 passed; failed: ir, levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make views`` built the top's hand-off views from this run, and its own
+checks of the Liberty, the constraints and the abstract passed.
+
 Flat timing
 ===========
 
