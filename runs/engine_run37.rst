@@ -37,9 +37,19 @@ Sign-off
 Every other check passes, as in run 31. The ECO leaves the router's last
 markers alone, because on a reread database the router showed hundreds of new
 violations and did not converge (runs 12 and 21), so this marker is a miss of
-the run and is listed in ``signoff/pending``. Mending it takes a scripted ECO
-on the routed engine, and the top, whose views stamp names the engine's, is
-then built again.
+the run and is listed in ``signoff/pending``.
+
+The net runs 63 um from ``_21853_`` (an AO222x2 at (67.2, 76.7) um) down to
+``_21854_`` (an INVx1 at (67.3, 14.0) um), and the router took it down the east
+face of ``u_bank_g2_p1`` (49.5 to 57.8 um in x) on M4, 0.05 um inside the
+macro's outline. In a scratch build, the net's wire was taken up on the routed
+database and routed again with ``global_route -start_incremental`` and
+``detailed_route``. The router read 671 violations after its first iteration
+and still 671 after its second, as in runs 12 and 21, and the trial was
+stopped. A reroute in a later session of this database does not serve, so the
+fix belongs in the route stage itself, for example an M4 routing blockage
+along the banks' faces for the second route of the marked nets. The top,
+whose views stamp names the engine's, is then built again.
 
 .. list-table:: Run 31 against run 37
    :header-rows: 1

@@ -98,9 +98,10 @@ Open, each with its figure and cause in `signoff/pending`:
   face of `u_bank_g2_p1`, which detailed route left after 64 iterations and a
   second route of the net ([runs/engine_run37.rst](runs/engine_run37.rst)).
   Engine run 31 routed with 0 markers. A reroute of the net on the routed
-  database, tried in a scratch build, showed 671 violations after its first
-  iteration. The next attempt is a scripted ECO that moves the two cells off
-  the bank's face, after which the top is built again on the new views.
+  database, tried in a scratch build, read 671 violations after each of its
+  first two iterations, so the next attempt belongs in the route stage (an M4
+  blockage along the banks' faces for the second route of marked nets), after
+  which the top is built again on the new views.
 - The top's levels check, which fails because it reads the engine's run.
 - Static IR drop at the top (3.341% and 4.620% against 2.5%) stays open after
   three recorded attempts ([runs/top_run15.rst](runs/top_run15.rst)). Each
