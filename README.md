@@ -39,8 +39,8 @@ new sign-off run. The release runs of sign-off (`signoff run --release`) on
 these databases are recorded in [runs/runs.rst](runs/runs.rst). The routed
 engine of run 37 is pictured in
 [doc/images/zipper_engine_routed.png](doc/images/zipper_engine_routed.png).
-`make ci` passed on a clean checkout of commit 988c04f with an empty home
-folder.
+`make ci` passed on a clean checkout of commit bf941b5 with an empty home
+folder (`.ci/run` at 8 jobs, under 10 minutes).
 
 ## Targets and results
 
