@@ -2,6 +2,7 @@
 
 source flow/common/open.tcl
 source flow/common/backend.tcl
+source flow/common/strips.tcl
 set out [stage_dir eco]
 read_corners
 read_stage route
@@ -419,6 +420,7 @@ if {[llength $touched]} {
     # Route, and take up the nets of any pin that the router finds without an access point
     # The router can stop with DRT-1231 at a pin of a net that was not touched, beside the new
     # cells (run 12, and the kit notes), and routes once those nets' wires are gone too.
+    set strips [block_macro_strips]
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $out/drc.rpt -verbose 1} message]
@@ -446,6 +448,9 @@ if {[llength $touched]} {
         }
     }
     set markers [drt::detailed_route_num_drvs]
+    foreach strip $strips {
+        odb::dbObstruction_destroy $strip
+    }
 }
 
 # Save before extraction, then time

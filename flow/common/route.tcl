@@ -2,6 +2,7 @@
 
 source flow/common/open.tcl
 source flow/common/backend.tcl
+source flow/common/strips.tcl
 set out [stage_dir route]
 read_corners
 read_stage grt
@@ -10,6 +11,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_flow
 
 # Route
+set strips [block_macro_strips]
 detailed_route -output_drc $out/drc.rpt -drc_report_iter_step 10 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 
@@ -40,6 +42,11 @@ if {$antennas} {
     detailed_route -output_drc $out/drc.rpt -verbose 1
     set markers [drt::detailed_route_num_drvs]
     set antennas [check_antennas -report_file $out/antenna.rpt]
+}
+
+# Lift the strip blockages, which the next router run sets again
+foreach strip $strips {
+    odb::dbObstruction_destroy $strip
 }
 
 # Save before extraction, which drops the router's patches

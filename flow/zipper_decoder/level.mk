@@ -52,8 +52,8 @@ $(eval $(call stage,zipper_decoder,report,$(zipper_decoder_place_DONE),flow/comm
 TOP_BACK := flow/common/backend.tcl $(zipper_decoder_SETUP) $(zipper_decoder_SDC)
 $(eval $(call stage,zipper_decoder,cts,$(zipper_decoder_place_DONE),flow/common/cts.tcl flow/zipper_decoder/clock.tcl $(TOP_BACK),$(OPENROAD) flow/common/cts.tcl))
 $(eval $(call stage,zipper_decoder,grt,$(zipper_decoder_cts_DONE),flow/common/grt.tcl $(TOP_BACK),$(OPENROAD) flow/common/grt.tcl))
-$(eval $(call stage,zipper_decoder,route,$(zipper_decoder_grt_DONE),flow/common/route.tcl $(TOP_BACK),$(OPENROAD) flow/common/route.tcl))
-$(eval $(call stage,zipper_decoder,eco,$(zipper_decoder_route_DONE),flow/common/eco.tcl $(TOP_BACK),$(OPENROAD) flow/common/eco.tcl))
+$(eval $(call stage,zipper_decoder,route,$(zipper_decoder_grt_DONE),flow/common/route.tcl flow/common/strips.tcl $(TOP_BACK),$(OPENROAD) flow/common/route.tcl))
+$(eval $(call stage,zipper_decoder,eco,$(zipper_decoder_route_DONE),flow/common/eco.tcl flow/common/strips.tcl $(TOP_BACK),$(OPENROAD) flow/common/eco.tcl))
 $(eval $(call stage,zipper_decoder,final,$(zipper_decoder_eco_DONE),flow/common/finish.tcl $(TOP_BACK),$(OPENROAD) flow/common/finish.tcl))
 
 top-views: $(TOP_VIEWS_DONE)

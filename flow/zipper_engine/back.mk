@@ -7,8 +7,8 @@ ENGINE_BACK := flow/common/backend.tcl flow/common/open.tcl flow/zipper_engine/s
 # Stages after placement; the ECO sits on the routed database ahead of fill
 $(eval $(call stage,zipper_engine,cts,$(zipper_engine_place_DONE),flow/common/cts.tcl flow/zipper_engine/clock.tcl $(ENGINE_BACK),$(OPENROAD) flow/common/cts.tcl))
 $(eval $(call stage,zipper_engine,grt,$(zipper_engine_cts_DONE),flow/common/grt.tcl $(ENGINE_BACK),$(OPENROAD) flow/common/grt.tcl))
-$(eval $(call stage,zipper_engine,route,$(zipper_engine_grt_DONE),flow/common/route.tcl $(ENGINE_BACK),$(OPENROAD) flow/common/route.tcl))
-$(eval $(call stage,zipper_engine,eco,$(zipper_engine_route_DONE),flow/common/eco.tcl $(ENGINE_BACK),$(OPENROAD) flow/common/eco.tcl))
+$(eval $(call stage,zipper_engine,route,$(zipper_engine_grt_DONE),flow/common/route.tcl flow/common/strips.tcl $(ENGINE_BACK),$(OPENROAD) flow/common/route.tcl))
+$(eval $(call stage,zipper_engine,eco,$(zipper_engine_route_DONE),flow/common/eco.tcl flow/common/strips.tcl $(ENGINE_BACK),$(OPENROAD) flow/common/eco.tcl))
 $(eval $(call stage,zipper_engine,final,$(zipper_engine_eco_DONE),flow/common/finish.tcl $(ENGINE_BACK),$(OPENROAD) flow/common/finish.tcl))
 
 # Views for the top, each corner in a session of its own so that no view takes another
