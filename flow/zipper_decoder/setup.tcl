@@ -85,6 +85,12 @@ set grt_hold_margin 12
 # timing read -0.2 ps at FF from scan_in[3] into u_engine0.
 set eco_hold_target 6.0
 
+# Aim the top's registers 25 ps inside the skew limit across the hierarchy. The limit is the
+# specification's, and the margin covers the difference between the engine's view and flat
+# timing (17.6 ps at the earliest engine register in top run 38).
+set skew_limit 100.0
+set eco_skew_margin 25.0
+
 # Scan
 set scan_chains [dict create dsp_clk {32} dec_clk {33 34 35}]
 set scan_chain_limit 1000
