@@ -66,7 +66,8 @@ folder. The make targets are ``engine-STAGE`` for ``zipper_engine`` and
        (``grt_slew_margin``, 25% at the engine) in the first round
    * - ``route``
      - ``flow/common/route.tcl``
-     - detailed route, extraction, ``route.def`` and ``route.spef``
+     - detailed route with the macros' open M4 strips blocked, extraction,
+       ``route.def`` and ``route.spef``
    * - ``eco``
      - ``flow/common/eco.tcl``
      - timing ECO on the routed database and its extraction
@@ -78,7 +79,23 @@ folder. The make targets are ``engine-STAGE`` for ``zipper_engine`` and
      - engine only: LEF, GDS and one Liberty view for each corner, for the
        top
 
-Both levels run the same ECO (``flow/common/eco.tcl``). The ECO mends setup and then hold by
+The SRAM views stop their M4 obstruction 0.1 um inside the outline's east
+and west faces. The router can land a via in that strip, which sign-off reads
+as M4 spacing to the macro (engine run 37). The route stage and the ECO's
+reroute therefore put a routing blockage on every such strip that holds no
+signal pin (``flow/common/strips.tcl``) and lift it before the database is
+saved.
+
+Both levels run the same ECO (``flow/common/eco.tcl``). At the top, the ECO
+first brings the clock onto the skew window on extracted parasitics. The
+engines' registers are taken as their pin arrival plus the clock tree paths of
+the engine's slow view, and the top's registers are aimed at a window
+``eco_skew_margin`` (25 ps) inside the skew limit on either side of them. A
+clock cell below a region tap whose registers all sit early turns one
+threshold slower, and one whose registers all sit late turns one threshold
+faster, for up to four rounds. The clock tree is balanced at global route,
+which put the east region's registers about 35 ps later, against the rest of
+the top, than extraction did (top run 38). The ECO then mends setup and then hold by
 threshold swaps, which keep every pin in place and need no new wires. A setup
 swap goes towards SLVT from the end of the worst path and is kept only while
 the hold slack through the cell stays at 2 ps or better. A hold swap goes

@@ -935,6 +935,13 @@ leaf buffer is then balanced in the same way. An early leaf gets a delay buffer
 ahead of it, and a late leaf is fed from one buffer higher up its branch, or,
 below a clock gate, the gate is.
 
+This balancing reads global-route parasitics, which do not track extraction
+equally in every region. After routing, the ECO reads the arrivals on
+extracted parasitics and turns clock cells one threshold slower where all
+their registers are early against the engines' registers, or one threshold
+faster where all are late, until the top's registers sit 25 ps inside the skew
+limit or no cell is left to swap. The swaps keep every pin in place.
+
 Egress data must be at the output port 941 - 380 - 28 = 533 ps after the edge
 at the ``dec_clk`` pin. Each egress output register is an ``SDFHx4`` with an
 ``INVx2`` and the port buffer behind it, all in SLVT, about 75 ps from clock to
