@@ -394,6 +394,26 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 0
      - 11,585
      - 1,747.3
+   * - 39
+     - engine, ``2098213`` (sign-off run)
+     - sign-off; passes every check but its stale pending row
+     - +6.2
+     - 0
+     - +2.1
+     - 0
+     - 2 router markers against the stage's own blockage, 0 at sign-off
+     - 27,387
+     - 4,416.1
+   * - 40
+     - top, ``3b9005f`` with engine run 39 (sign-off run)
+     - sign-off; ir open, flat egress and R and C correlation fail
+     - +6.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 11,429
+     - 1,714.8
 
 Records
 =======
@@ -423,6 +443,7 @@ Records
 - Top clock plan (trials ahead of run 38)
 - Engine run 37, the sign-off rebuild and one M4 marker
 - Top run 38, the clock plan of trial F and the sign-off run
+- Runs 39 and 40, the strip blockages and the clock swaps
 
 Runs 37 and 38 are the sign-off run: ``make engine-views`` in a fresh clone
 with an empty build folder, then ``make signoff`` in the same clone on
