@@ -396,7 +396,7 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 1,747.3
    * - 39
      - engine, ``2098213`` (sign-off run)
-     - sign-off; passes every check but its stale pending row
+     - SIGNOFF PASS (on the second sign-off run, after its stale pending row was removed)
      - +6.2
      - 0
      - +2.1

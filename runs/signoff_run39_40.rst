@@ -36,7 +36,10 @@ its routing check passes. Detailed route took 7,538 s.
     SIGNOFF FAIL zipper_engine (not signed off): 27 passed; failed: routing
 
 The only failure is the pending row of run 37's marker, which the next commit
-removes. Setup is +6.2 ps and hold +2.1 ps after the ECO, which swapped
+removes. Sign-off of the same database was then run again in the same clone::
+
+    SIGNOFF PASS zipper_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+ Setup is +6.2 ps and hold +2.1 ps after the ECO, which swapped
 thresholds only. The engine's correlation passes (R and C within 2.0% on M2
 to M5, WNS optimism at most 10.1 ps), and so do its scan shift simulation and
 the four-state check.
@@ -61,8 +64,10 @@ reroute. In run 40 the top's registers came out of routing at 400.7 to
     OPEN  levels       0 of 1 items passed, 0 s
     SIGNOFF OPEN zipper_decoder (not signed off): 27 passed; open: ir, levels
 
-Levels is open only because the engine's report still failed on its stale
-pending row. Routing, DRC and LVS pass, setup is +6.4 ps and hold +6.3 ps.
+Levels was open only because the engine's report still failed on its stale
+pending row. After the engine's second run, ``signoff run
+signoff/zipper_decoder.toml --only levels --out build/signoff_levels`` gives
+``PASS  levels       1 of 1 items passed``. Routing, DRC and LVS pass, setup is +6.4 ps and hold +6.3 ps.
 
 Flat timing at SS in the ``func`` mode passes skew at 60.8 ps (run 38: 93.2 ps)
 and fails the egress budget::
@@ -93,9 +98,9 @@ simulation through every chain and the four-state check pass.
    * - Figure
      - Runs 37 and 38
      - Runs 39 and 40
-   * - engine routing at sign-off
-     - one M4 spacing marker
-     - pass
+   * - engine sign-off
+     - SIGNOFF FAIL, routing on one M4 marker
+     - SIGNOFF PASS, 28 checks
    * - engine setup and hold
      - +9.3 and +2.2 ps
      - +6.2 and +2.1 ps

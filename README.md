@@ -19,13 +19,14 @@ commit `2098213`, and `make signoff` then ran on `3b9005f`, which reran the
 engine's ECO and views and the whole top. The pending file was updated after
 that run.
 
-- Engine run 39 routes clean at sign-off: the route stage now blocks the M4
-  strips that the SRAM views leave open inside their outlines. Its sign-off
-  fails only on the pending row of run 37's marker, which was then removed
-  (every other check of the engine passes).
+- Engine run 39 gives SIGNOFF PASS with 28 checks. The route stage now blocks
+  the M4 strips that the SRAM views leave open inside their outlines. The
+  first sign-off of the run failed only on the pending row of run 37's marker,
+  and after that row was removed, sign-off of the same database passed.
 - Top run 40 gives SIGNOFF OPEN with 27 checks passing. The static IR drop
-  stays open after three recorded attempts, and levels is open only because
-  the engine's report still carried the stale row.
+  stays open after three recorded attempts. Levels was open only because the
+  engine's report still carried the stale row, and it passes when run alone
+  after the engine's second sign-off.
 - Flat timing passes skew across the hierarchy at 60.8 ps (run 38: 93.2 ps),
   after the top's ECO swapped clock cells on extracted parasitics, but it
   fails the egress budget (544.8 ps against 533 ps on two ports) and hold at
@@ -49,8 +50,8 @@ those rows were not copied here.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, routing failed only on the stale pending row of run 37's marker, which was then removed | engine run 39 |
-| Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; ir open, levels open on the engine's stale row | top run 40 |
+| Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks (after the stale pending row of run 37's marker was removed) | engine run 39 |
+| Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; ir open, levels open on the engine's stale row (passes alone after the engine's PASS) | top run 40 |
 | Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 38, workload run |
 | Engine and top benches | all pass | pass | engine run 37, top run 38 |
 | Gate-level runs from three random starts and all ones | all pass | pass (18 of 18 items at each level) | engine run 37, top run 38 |
