@@ -42,7 +42,7 @@ endif
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv rtl/common/*.sv))
 zipper_decoder_SETUP := flow/zipper_decoder/setup.tcl flow/common/open.tcl
 zipper_decoder_SDC := constraints/zipper_decoder_func.sdc constraints/zipper_decoder_shift.sdc /opt/signoff/sdc.tcl
-$(eval $(call stage,zipper_decoder,synth,$(TOP_VIEWS_DONE),$(TOP_RTL) flow/common/synth.tcl flow/zipper_decoder/setup.tcl,$(YOSYS) -c flow/common/synth.tcl))
+$(eval $(call stage,zipper_decoder,synth,$(TOP_VIEWS_DONE) $(zipper_decoder_TECH_DONE),$(TOP_RTL) flow/common/synth.tcl flow/zipper_decoder/setup.tcl,$(YOSYS) -c flow/common/synth.tcl))
 $(eval $(call stage,zipper_decoder,scan,$(zipper_decoder_synth_DONE),flow/common/scan.tcl $(zipper_decoder_SETUP),$(OPENROAD) flow/common/scan.tcl))
 $(eval $(call stage,zipper_decoder,floorplan,$(zipper_decoder_scan_DONE),flow/common/floorplan.tcl flow/zipper_decoder/floorplan.tcl $(zipper_decoder_SETUP),$(OPENROAD) flow/common/floorplan.tcl))
 $(eval $(call stage,zipper_decoder,pdn,$(zipper_decoder_floorplan_DONE),flow/common/pdn.tcl flow/zipper_decoder/pdn.tcl $(zipper_decoder_SETUP),$(OPENROAD) flow/common/pdn.tcl))
@@ -53,7 +53,7 @@ TOP_BACK := flow/common/backend.tcl $(zipper_decoder_SETUP) $(zipper_decoder_SDC
 $(eval $(call stage,zipper_decoder,cts,$(zipper_decoder_place_DONE),flow/common/cts.tcl flow/zipper_decoder/clock.tcl $(TOP_BACK),$(OPENROAD) flow/common/cts.tcl))
 $(eval $(call stage,zipper_decoder,grt,$(zipper_decoder_cts_DONE),flow/common/grt.tcl $(TOP_BACK),$(OPENROAD) flow/common/grt.tcl))
 $(eval $(call stage,zipper_decoder,route,$(zipper_decoder_grt_DONE),flow/common/route.tcl flow/common/strips.tcl $(TOP_BACK),$(OPENROAD) flow/common/route.tcl))
-$(eval $(call stage,zipper_decoder,eco,$(zipper_decoder_route_DONE),flow/common/eco.tcl flow/common/strips.tcl $(TOP_BACK),$(OPENROAD) flow/common/eco.tcl))
+$(eval $(call stage,zipper_decoder,eco,$(zipper_decoder_route_DONE),flow/common/eco.tcl flow/zipper_decoder/eco.tcl flow/common/strips.tcl $(TOP_BACK),$(OPENROAD) flow/common/eco.tcl))
 $(eval $(call stage,zipper_decoder,final,$(zipper_decoder_eco_DONE),flow/common/finish.tcl $(TOP_BACK),$(OPENROAD) flow/common/finish.tcl))
 
 top-views: $(TOP_VIEWS_DONE)

@@ -91,6 +91,12 @@ set eco_hold_target 6.0
 set skew_limit 100.0
 set eco_skew_margin 25.0
 
+# Aim each egress register 10 ps inside the output budget from the dec_clk pin, which is the
+# period less the output delay and the setup uncertainty (941 - 380 - 28 ps).
+set egress_ports {out_valid out_type out_data[*]}
+set egress_limit 533.0
+set eco_egress_margin 10.0
+
 # Scan
 set scan_chains [dict create dsp_clk {32} dec_clk {33 34 35}]
 set scan_chain_limit 1000
