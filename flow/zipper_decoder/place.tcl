@@ -191,27 +191,31 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
 puts "place: repaired slew and capacitance with scan_en and test_mode free and margins of $slew_margin% and $cap_margin%"
 
-# Delay the input of each of the top's own dec_clk scan chains by one hold cell, about 30 ps at
-# the fast corner. Port budgets count from the mean register arrival, and once the engines'
-# registers join that mean, as when the decoder is timed flat, it lies about 17 ps earlier at the
-# fast corner than the top's own. In run 19 that left the first flop of chain 35 3.7 ps short of
-# hold in flat timing. These paths had over 200 ps of setup slack.
+# Delay the input of each of the top's own dec_clk scan chains by two hold cells, about 40 ps
+# each at the fast corner. Port budgets count from the mean register arrival, and once the engines'
+# registers join that mean, as when the decoder is timed flat, it lies earlier at the fast corner
+# than the top's own (19.7 ps in top run 40). With one cell, flat timing read -5.0 ps of hold
+# from scan_in[33] in that run, whose first flop sits on a late leaf, and these paths kept 114 ps
+# or more of setup slack with the scan enable free.
 set delay_master [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
 foreach chain [dict get $scan_chains dec_clk] {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set net [$bterm getNet]
     set loads [$net getITerms]
     lassign [$bterm getFirstPinLocation] found x y
-    set delay [odb::dbInst_create $block $delay_master scan_in_delay_$chain]
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block scan_in_delay_${chain}_net]
-    foreach load $loads {
-        $load disconnect
-        $load connect $delayed
+    foreach stage {1 2} {
+        set delay [odb::dbInst_create $block $delay_master scan_in_delay_${chain}_$stage]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block scan_in_delay_${chain}_${stage}_net]
+        foreach load $loads {
+            $load disconnect
+            $load connect $delayed
+        }
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delayed
+        set net $delayed
     }
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $delayed
-    puts "place: scan_in\[$chain\] delayed by [$delay getName] ahead of [llength $loads] loads"
+    puts "place: scan_in\[$chain\] delayed by two hold cells ahead of its loads"
 }
 detailed_placement
