@@ -19,17 +19,30 @@ TOOLS := $(shell (openroad -version; yosys -V) 2>&1 | sha256sum | cut -c1-16)
 hash = $(firstword $(shell (echo '$(2)'; cat $(sort $(1))) | sha256sum))
 
 # Technology set-up
-TECH_FILES := flow/tech/asap7.tcl $(wildcard flow/tech/*_fitted.rc.tcl) $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl \
+TECH_BASE := flow/tech/asap7.tcl $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl \
     $(PLATFORM)/openRoad/tapcell.tcl
+TECH_FILES := $(TECH_BASE) $(wildcard flow/tech/*_fitted.rc.tcl)
 TECH_KIT := $(shell stat -c '%n %s' $(PLATFORM)/lib/NLDM/* $(PLATFORM)/lef/*.lef | sha256sum)
 TECH_DONE := build/tech/done.$(call hash,$(TECH_FILES),$(TECH_KIT) $(TOOLS))
 
 tech: $(TECH_DONE)
 
+# The script writes every level's files over the old ones
 $(TECH_DONE):
-	@rm -rf build/tech
+	@rm -f build/tech/done.*
 	tclsh flow/tech/asap7.tcl build/tech
 	@touch $@
+
+# Each level's stages start from a stamp of the set-up with that level's own fit alone, so that
+# a refit of the top leaves the engine's stages standing.
+define tech_level
+$(1)_TECH_DONE := build/tech/$(1).done.$$(call hash,$(TECH_BASE) $(wildcard flow/tech/$(1)_fitted.rc.tcl),$(TECH_KIT) $(TOOLS))
+
+$$($(1)_TECH_DONE): | $(TECH_DONE)
+	@touch $$@
+endef
+$(eval $(call tech_level,zipper_engine))
+$(eval $(call tech_level,zipper_decoder))
 
 # One level's stage: $(1) level, $(2) stage, $(3) upstream stamp, $(4) input files, $(5) command
 define stage
@@ -50,7 +63,7 @@ endef
 define level
 $(1)_SETUP := flow/$(1)/setup.tcl flow/common/open.tcl
 $(1)_SDC := constraints/$(1)_func.sdc constraints/$(1)_shift.sdc /opt/signoff/sdc.tcl
-$(call stage,$(1),synth,$(TECH_DONE),$(3) flow/common/synth.tcl flow/$(1)/setup.tcl,$(YOSYS) -c flow/common/synth.tcl)
+$(call stage,$(1),synth,$$($(1)_TECH_DONE),$(3) flow/common/synth.tcl flow/$(1)/setup.tcl,$(YOSYS) -c flow/common/synth.tcl)
 $(call stage,$(1),scan,$$($(1)_synth_DONE),flow/common/scan.tcl $$($(1)_SETUP),$(OPENROAD) flow/common/scan.tcl)
 $(call stage,$(1),floorplan,$$($(1)_scan_DONE),flow/common/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SETUP),$(OPENROAD) flow/common/floorplan.tcl)
 $(call stage,$(1),pdn,$$($(1)_floorplan_DONE),flow/common/pdn.tcl flow/$(1)/pdn.tcl $$($(1)_SETUP),$(OPENROAD) flow/common/pdn.tcl)
@@ -126,7 +139,7 @@ signoff:
 	wait $$engine || failed="$$failed\n  signoff run signoff/zipper_engine.toml"; \
 	tail -n 3 build/signoff_engine.log; \
 	step signoff run signoff/zipper_decoder.toml -j $(SIGNOFF_JOBS); \
-	step $(MAKE) flat-timing; \
+	step $(MAKE) -k flat-timing; \
 	step $(MAKE) correlate-rc-engine correlate-rc-top; \
 	step $(MAKE) correlate-wns-engine correlate-wns-top; \
 	step $(MAKE) level-report; \
