@@ -86,16 +86,21 @@ reroute therefore put a routing blockage on every such strip that holds no
 signal pin (``flow/common/strips.tcl``) and lift it before the database is
 saved.
 
-Both levels run the same ECO (``flow/common/eco.tcl``). At the top, the ECO
-first brings the clock onto the skew window on extracted parasitics. The
-engines' registers are taken as their pin arrival plus the clock tree paths of
-the engine's slow view, and the top's registers are aimed at a window
-``eco_skew_margin`` (25 ps) inside the skew limit on either side of them. A
-clock cell below a region tap whose registers all sit early turns one
-threshold slower, and one whose registers all sit late turns one threshold
+Both levels run the same ECO (``flow/common/eco.tcl``). A block's own
+``eco.tcl`` runs first, where the block has one. The top's
+(``flow/zipper_decoder/eco.tcl``) brings the clock onto the skew window on
+extracted parasitics. The engines' registers are taken as their pin arrival
+plus the clock tree paths of the engine's slow view, and the top's registers
+are aimed at a window ``eco_skew_margin`` (25 ps) inside the skew limit on
+either side of them. Each egress register is also held under a bound of its
+own: ``egress_limit`` (533 ps, the period less the output delay and the setup
+uncertainty) less its clock-to-port delay and ``eco_egress_margin`` (10 ps),
+because flat timing counts the output budget from the ``dec_clk`` pin. A clock
+cell below a region tap whose registers all sit early turns one threshold
+slower, and one whose registers all sit above their bounds turns one threshold
 faster, for up to four rounds. The clock tree is balanced at global route,
 which put the east region's registers about 35 ps later, against the rest of
-the top, than extraction did (top run 38). The ECO then mends setup and then hold by
+the top, than extraction did (top run 38). The common ECO then mends setup and then hold by
 threshold swaps, which keep every pin in place and need no new wires. A setup
 swap goes towards SLVT from the end of the worst path and is kept only while
 the hold slack through the cell stays at 2 ps or better. A hold swap goes
@@ -161,8 +166,8 @@ scripts find objects by query, so they follow the synthesized netlist.
      - the clock tree, built before the common stage legalizes it and
        repairs timing
    * - ``eco.tcl``
-     - optional, a timing ECO of the block's own on the routed database, in
-       place of the common one
+     - optional, a clock ECO of the block's own on the routed database,
+       which the common ECO runs before its repairs
    * - ``place.tcl``
      - optional, placement of cells that need it
 
@@ -271,8 +276,10 @@ wire replace the kit's. The clock wire takes the values of the level's clock
 wire layer, and the vias keep the kit's cut resistances. A fitted file with
 any other kind of line stops the script.
 
-The committed fits come from the engine of run 10 and the top of run 11. The
-figures before and after them are in the Correlation Record.
+The engine's committed fit comes from its run 10. The top's is the mean of
+the fits of its runs 35 and 40, written by ``scripts/mean_rc.tcl``, because
+its M4 and M6 capacitance moved by 5 to 8% between those runs with the same
+fit. The figures before and after each fit are in the Correlation Record.
 
 
 Fitting R and C for a block
@@ -303,11 +310,15 @@ To fit a new block, do the following:
    ``scripts/correlation.mk``.
 3. Copy ``build/correlation/LEVEL_fitted.rc.tcl`` to
    ``flow/tech/LEVEL_fitted.rc.tcl`` and commit it.
-4. Rebuild. The new fit changes the technology stamp, so all stages of all
-   levels run again, and the fitted file takes effect from global placement
-   on.
+4. Rebuild. The new fit changes that level's technology stamp, so all stages
+   of that level and of the levels that read its views run again, and the
+   fitted file takes effect from global placement on.
 5. Run the correlation again on the rebuilt database. Both correlation
    targets are judged on the sign-off run.
+6. Where a layer's extracted C moves by more than the tolerance from one run
+   to the next with the same fit, fit to the mean of the last two runs'
+   fits, for example
+   ``tclsh scripts/mean_rc.tcl flow/tech/LEVEL_fitted.rc.tcl "runs 35 and 40" FIT35 FIT40``.
 
 Fit each block to its own extraction. The top's fitted C on M2 (0.1327 fF/um,
 run 11) is 35% below the engine's (0.2043 fF/um, run 10), so one block's fit

@@ -939,16 +939,20 @@ This balancing reads global-route parasitics, which do not track extraction
 equally in every region. After routing, the ECO reads the arrivals on
 extracted parasitics and turns clock cells one threshold slower where all
 their registers are early against the engines' registers, or one threshold
-faster where all are late, until the top's registers sit 25 ps inside the skew
-limit or no cell is left to swap. The swaps keep every pin in place.
+faster where all are late against their bound, until the top's registers sit
+25 ps inside the skew limit and each egress register 10 ps inside its output
+budget, or no cell is left to swap. The swaps keep every pin in place.
 
 Egress data must be at the output port 941 - 380 - 28 = 533 ps after the edge
-at the ``dec_clk`` pin. Each egress output register is an ``SDFHx4`` with an
+at the ``dec_clk`` pin. Each egress data register is an ``SDFHx4`` with an
 ``INVx2`` and the port buffer behind it, all in SLVT, about 75 ps from clock to
-port at SS, so the egress output registers need an insertion of at most about
-455 ps. They stay at the top's mean arrival, because the output budget's
-minimum counts from that mean and a register that leads it needs a hold delay
-cell on its port path. The whole top therefore leads the engines, and the
+port at SS, so these registers need an insertion of at most about 455 ps. The
+``out_valid`` and ``out_type`` registers are reset asynchronously
+(``DFFASRHQNx1``) and take about 90 ps, so they need at most about 440 ps.
+The ECO holds each egress register 10 ps under its own bound. The output
+budget's minimum counts from the top's mean arrival, so an egress register
+that leads the mean takes its lead from the port's hold slack, which sign-off
+checks at FF. The whole top therefore leads the engines, and the
 specification's skew limit of 100 ps holds every engine register within 100 ps
 of the earliest top register.
 
