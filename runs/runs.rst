@@ -414,6 +414,26 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 0
      - 11,429
      - 1,714.8
+   * - 41
+     - engine, ``78c92ce``, ECO to views from run 39's detailed route (sign-off run)
+     - SIGNOFF PASS
+     - +6.2
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 27,387
+     - 4,416.4
+   * - 42
+     - top, ``78c92ce`` with engine run 41 (sign-off run)
+     - sign-off; ir open, every other check and own script passes
+     - +7.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 11,516
+     - 1,744.1
 
 Records
 =======
@@ -444,6 +464,7 @@ Records
 - Engine run 37, the sign-off rebuild and one M4 marker
 - Top run 38, the clock plan of trial F and the sign-off run
 - Runs 39 and 40, the strip blockages and the clock swaps
+- Runs 41 and 42, the egress bounds and the top's own R and C
 
 Runs 37 and 38 are the sign-off run: ``make engine-views`` in a fresh clone
 with an empty build folder, then ``make signoff`` in the same clone on
