@@ -97,9 +97,8 @@ own: ``egress_limit`` (533 ps, the period less the output delay and the setup
 uncertainty) less its clock-to-port delay and ``eco_egress_margin`` (10 ps),
 because flat timing counts the output budget from the ``dec_clk`` pin. A clock
 cell below a region tap whose registers all sit early turns one threshold
-slower, and one with any register above its bound turns one threshold faster
-while its earliest register stays 10 ps inside the window, for up to four
-rounds. The clock tree is balanced at global route,
+slower, and one whose registers all sit above their bounds turns one threshold
+faster, for up to four rounds. The clock tree is balanced at global route,
 which put the east region's registers about 35 ps later, against the rest of
 the top, than extraction did (top run 38). The common ECO then mends setup and then hold by
 threshold swaps, which keep every pin in place and need no new wires. A setup

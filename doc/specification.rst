@@ -939,8 +939,7 @@ This balancing reads global-route parasitics, which do not track extraction
 equally in every region. After routing, the ECO reads the arrivals on
 extracted parasitics and turns clock cells one threshold slower where all
 their registers are early against the engines' registers, or one threshold
-faster where any is late against its bound and none is near the window's low
-edge, until the top's registers sit
+faster where all are late against their bound, until the top's registers sit
 25 ps inside the skew limit and each egress register 10 ps inside its output
 budget, or no cell is left to swap. The swaps keep every pin in place.
 

@@ -44,11 +44,9 @@ proc register_arrivals {clock} {
 # the clock tree on extracted parasitics, which keep the routing. The tree is balanced at global
 # route, where the east region's leaves came out about 35 ps later than after routing (top run
 # 38: registers from 358.6 to 451.8 ps, with 6.8 ps of the skew limit left). A clock cell whose
-# registers all sit below the window turns slower, and one with any register above its own upper
-# bound turns faster while its earliest register stays window_floor above the window. In top run
-# 42 a rule that needed every register over its bound left 26 egress registers on shared leaves
-# within 3.6 ps of the output budget. The engines' registers are their pin arrival plus the clock
-# tree paths of the engine's view.
+# registers all sit below the window turns slower, and one whose registers all sit above their
+# own upper bound turns faster. The engines' registers are their pin arrival plus the clock tree
+# paths of the engine's view.
 set handle [open $engine_views/${engine_cell}_slow.lib]
 set text [read $handle]
 close $handle
@@ -106,8 +104,6 @@ proc over_bound {} {
 }
 
 # Swap the clock cells
-# Keep the faster swaps 10 ps clear of the window's low edge
-set window_floor 10.0
 set sinks [dict create]
 dict for {name time} $arrivals {
     foreach cell [clock_path_cells [$block findInst $name]] {
@@ -130,10 +126,10 @@ for {set round 1} {$round <= 4} {incr round} {
             continue
         }
         set times [lmap name $names {dict get $arrivals $name}]
-        set excess [tcl::mathfunc::max {*}[lmap name $names {expr {[dict get $arrivals $name] - [dict get $high $name]}}]]
+        set excess [tcl::mathfunc::min {*}[lmap name $names {expr {[dict get $arrivals $name] - [dict get $high $name]}}]]
         if {[tcl::mathfunc::max {*}$times] < $window_low && [dict exists $slower $flavour]} {
             set new $base[dict get $slower $flavour]
-        } elseif {$excess > 0 && [tcl::mathfunc::min {*}$times] > $window_low + $window_floor && [dict exists $faster $flavour]} {
+        } elseif {$excess > 0 && [dict exists $faster $flavour]} {
             set new $base[dict get $faster $flavour]
         } else {
             continue
