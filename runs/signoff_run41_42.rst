@@ -118,3 +118,29 @@ ended with ``signoff: every step passed``.
 What was not checked: the 26 egress registers that stay within 10 ps of the
 budget were not moved further, and the M5 margin of the top's fit was not
 widened.
+
+Release 1.0
+===========
+
+After ``make signoff``, the release bars were run at both levels on the same
+databases, each with its own output folder::
+
+    signoff run signoff/zipper_engine.toml --release -j 4 --out build/signoff_release/zipper_engine
+    SIGNOFF PASS zipper_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/zipper_decoder.toml --release -j 4 --out build/signoff_release/zipper_decoder
+    FAIL  ir           0 of 2 items passed, 527 s
+    SIGNOFF FAIL zipper_decoder (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The release bars leave nothing open, so the top's IR row, which stays in
+``signoff/pending`` after three recorded attempts, fails there. Release 1.0
+goes on from these routed databases, and the design is not signed off.
+``make views`` then built the hand-off views of both levels from them, and its
+own checks of the Liberty, constraints and abstracts passed. The record check
+passed at both levels, so ``runs/signoff.csv`` was not recorded again.
+
+A rule that turns a clock cell faster when any of its registers is over its
+bound was tried in a scratch copy on run 42's routed database. It took the
+worst egress port from 529.4 to 507.2 ps with 27 swaps and hold at +8.3 ps
+before repair. It was not taken through the ECO's repairs or sign-off in this
+run, so the flow does not carry it.

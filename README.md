@@ -9,86 +9,75 @@ four hard-decision iterations of an extended BCH(256,239) zipper code, and hands
 and status, and the egress gearbox. It places four copies of the hardened engine
 partition `zipper_engine`, each with a 256-row window in eight SRAM macros.
 
-![Routed top of run 38, the four engines in a row and the FIFO macros along the south band](doc/images/zipper_decoder_routed.png)
+![Routed top of run 42, the four engines in a row and the FIFO macros along the south band](doc/images/zipper_decoder_routed.png)
 
-The design is not signed off. The figures below come from the latest
-`make signoff` (engine run 39 and top run 40, listed in
-[runs/runs.rst](runs/runs.rst)), in the clone that held runs 37 and 38. The
-engine was rerun there from its detailed route by `make engine-views` on
-commit `2098213`, and `make signoff` then ran on `3b9005f`, which reran the
-engine's ECO and views and the whole top. The pending file was updated after
-that run.
+The design is not signed off. The engine gives SIGNOFF PASS, and the top gives
+SIGNOFF OPEN with every check passing except the static IR drop, which stays
+open after three recorded attempts. The figures below come from the latest
+`make signoff` (engine run 41 and top run 42 on commit `78c92ce`, listed in
+[runs/runs.rst](runs/runs.rst)), in the clone that held runs 39 and 40. The
+engine's ECO, finishing and views ran there from run 39's detailed route, whose
+inputs did not change ([runs/signoff_run41_42.rst](runs/signoff_run41_42.rst)).
+The pending file was updated after that run.
 
-- Engine run 39 gives SIGNOFF PASS with 28 checks. The route stage now blocks
-  the M4 strips that the SRAM views leave open inside their outlines. The
-  first sign-off of the run failed only on the pending row of run 37's marker,
-  and after that row was removed, sign-off of the same database passed.
-- Top run 40 gives SIGNOFF OPEN with 27 checks passing. The static IR drop
-  stays open after three recorded attempts. Levels was open only because the
-  engine's report still carried the stale row, and it passes when run alone
-  after the engine's second sign-off.
-- Flat timing passes skew across the hierarchy at 60.8 ps (run 38: 93.2 ps),
-  after the top's ECO swapped clock cells on extracted parasitics, but it
-  fails the egress budget (544.8 ps against 533 ps on two ports) and hold at
-  FF on one input port path (-5.0 ps). The whole top's clock came out about
-  18 ps later than in run 38. The top's R and C correlation fails on M4 and M6
-  C. The WNS correlation, the level report, the scan shift simulation through
-  every chain and the four-state check pass.
+- Engine run 41 gives SIGNOFF PASS with 28 checks.
+- Top run 42 gives SIGNOFF OPEN with 28 checks passing and ir open.
+- Flat timing passes at SS and FF in both modes: skew across the hierarchy
+  60.3 ps, egress data at 529.4 ps against 533 ps, hold +1.4 ps at FF. Both
+  correlation targets pass at both levels. The level report, the scan shift
+  simulation through every chain and the four-state check pass, and `make
+  signoff` ended with every step passed.
 
-Release 1.0 has not been made, because the flat egress, flat hold and the
-top's correlation are new misses of this run with one attempt each. Runs 37
-and 38 passed flat timing and both correlation targets
-([runs/top_run38.rst](runs/top_run38.rst)). `make ci` passed on a clean
-checkout of commit `3b9005f` with an empty home folder (`.ci/run` at 6 jobs).
+Release 1.0 is built from the routed databases of runs 41 and 42 (design
+commit `78c92ce`), and it is not signed off. The release bars (`signoff run
+--release`) give SIGNOFF PASS at the engine and SIGNOFF FAIL at the top, on
+the IR drop alone. Later commits change only records, documents and the
+pending file. `make views` built the hand-off views from those databases, and
+its own checks passed.
 
 ## Targets and results
 
-Rows that name runs 37 and 38 give the figures of that earlier sign-off run.
-The same sign-off checks (benches, gate-level runs, coverage, mutants,
-electrical and clocks) pass again on runs 39 and 40, whose own figures for
-those rows were not copied here.
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks (after the stale pending row of run 37's marker was removed) | engine run 39 |
-| Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; ir open, levels open on the engine's stale row (passes alone after the engine's PASS) | top run 40 |
-| Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 38, workload run |
-| Engine and top benches | all pass | pass | engine run 37, top run 38 |
-| Gate-level runs from three random starts and all ones | all pass | pass (18 of 18 items at each level) | engine run 37, top run 38 |
-| Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | engine run 37, top run 38 |
-| Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | engine run 37, top run 38 |
-| Engine setup and hold, extracted, SS and FF, both modes | no violation | +6.2 ps and +2.1 ps | engine run 39 |
-| Top setup and hold, extracted, SS and FF, both modes | no violation | +6.4 ps and +6.3 ps | top run 40 |
-| Slew and capacitance, engine / top | Liberty and SDC limits | pass / pass (worst slew 318.9 ps and 301.5 ps against 320 ps) | engine run 37, top run 38 |
-| `dec_clk` insertion delay to any register, flat, SS | at most 595 ps | 399.5 to 460.3 ps | flat timing of runs 39 and 40 |
-| Clock skew across the hierarchy, flat | at most 100 ps | 60.8 ps at SS, 78.1 ps at FF (run 38: 93.2 ps) | flat timing of runs 39 and 40 |
-| Egress data at the port after the `dec_clk` pin edge, flat, SS | at most 533 ps | 544.8 ps on `out_type`, 2 of 130 ports over (run 38: 493.5 ps) | flat timing of runs 39 and 40 |
-| Hold and setup, flat, SS and FF, both modes | no violation | setup passes; hold at FF -5.0 ps in func and -0.9 ps in shift on `scan_in[33]` (run 38: +1.6 ps) | flat timing of runs 39 and 40 |
-| Clock slew at TT, engine / top | at most 60 ps | 32.0 ps / 54.4 ps | engine run 37, top run 38 |
-| Port registers from their clock's mean, SS | at most 47 ps (`dec_clk`), 53.3 ps (`dsp_clk`) | engine 22.9 ps / top 34.7 ps and 41.0 ps | engine run 37, top run 38 |
-| Engine insertion and skew alone, SS | about 250 to 300 ps in the budget | 244.6 to 295.7 ps (mean 261.9), 51.2 ps | engine run 37 |
-| Static IR drop, engine / top | 0.5% / 2.5% | engine 0.398% on VDD and 0.440% on VSS / top 3.341% on VDD and 4.620% on VSS; three top grids recorded, the one that met 2.5% took the M6 and M7 tracks over the engines and was withdrawn (run 15) | engine run 37, top run 38 |
-| Power at TT, engine / top | none | 86.1 mW / 389.8 mW for the whole block | engine run 39, top run 40 |
-| DRC and LVS | clean | engine: clean, routing passes / top: clean (DRC in 136 of 680 windows) | engine run 39, top run 40 |
-| Pre-route R and C against extraction, nets over 20 um | within 5% | engine within 2.0% on M2 to M5; top fails on M4 C 0.947 and M6 C 1.087 (run 38: within 4.4%) | engine run 39, top run 40 |
-| WNS after placement, CTS and global route against sign-off | at most 47 ps optimistic | engine -0.9, 10.1 and -18.3 ps; top -88.7, 18.4 and 8.5 ps | engine run 39, top run 40 |
-| Top channels | at most 12 um | widest channel 12.0 um, north and south bands 11.76 and 12.0 um | top run 40 |
-| SLVT share | at most 28% of cells | 2 of 27,387 engine cells, 397 of 11,429 at the top (most in the egress chains) | engine run 39, top run 40 |
-| Engine cells (estimate 24,000, design review 28,000 to 31,000) | planned size | 22,925 synthesized, 27,387 routed | engine run 39 |
-| Top cells (estimate 14,000 of its own logic) | planned size | 8,154 synthesized (with its 10 macros), 11,429 routed | top run 40 |
-| Cells of the whole block (requirements: about 110,000) | none | 120,977 routed (11,429 and four engines of 27,387) | runs 39 and 40 |
+| Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | engine run 41 |
+| Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, ir open | top run 42 |
+| Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 42, workload run |
+| Engine and top benches | all pass | pass | engine run 41, top run 42 |
+| Gate-level runs from three random starts and all ones | all pass | pass (18 of 18 items at each level) | engine run 41, top run 42 |
+| Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | engine run 41, top run 42 |
+| Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | engine run 41, top run 42 |
+| Engine setup and hold, extracted, SS and FF, both modes | no violation | +6.2 ps and +2.1 ps | engine run 41 |
+| Top setup and hold, extracted, SS and FF, both modes | no violation | +7.5 ps and +7.0 ps | top run 42 |
+| Slew and capacitance, engine / top | Liberty and SDC limits | pass / pass (worst slew 313.7 ps and 315.8 ps against 320 ps) | engine run 41, top run 42 |
+| `dec_clk` insertion delay to any register, flat, SS | at most 595 ps | 393.3 to 459.2 ps | flat timing of runs 41 and 42 |
+| Clock skew across the hierarchy, flat | at most 100 ps | 60.3 ps at SS, 71.9 ps at FF | flat timing of runs 41 and 42 |
+| Egress data at the port after the `dec_clk` pin edge, flat, SS | at most 533 ps | 529.4 ps on `out_data[96]` (run 40: 544.8 ps) | flat timing of runs 41 and 42 |
+| Hold and setup, flat, SS and FF, both modes | no violation | setup +6.2 ps, hold +1.4 ps at FF (run 40: -5.0 ps) | flat timing of runs 41 and 42 |
+| Clock slew at TT, engine / top | at most 60 ps | 32.0 ps / 53.3 ps | engine run 41, top run 42 |
+| Port registers from their clock's mean, SS | at most 47 ps (`dec_clk`), 53.3 ps (`dsp_clk`) | engine 24.1 ps / top 27.6 ps and 47.2 ps | engine run 41, top run 42 |
+| Engine insertion and skew alone, SS | about 250 to 300 ps in the budget | 244.5 to 295.6 ps (mean 261.9), 51.1 ps | engine run 41 |
+| Static IR drop, engine / top | 0.5% / 2.5% | engine 0.398% on VDD and 0.440% on VSS / top 3.341% on VDD and 4.620% on VSS; three top grids recorded, the one that met 2.5% took the M6 and M7 tracks over the engines and was withdrawn (run 15) | engine run 41, top run 42 |
+| Power at TT, engine / top | none | 86.1 mW / 389.8 mW for the whole block | engine run 41, top run 42 |
+| DRC and LVS | clean | engine: clean (DRC in 36 of 126 windows) / top: clean (DRC in 136 of 680 windows) | engine run 41, top run 42 |
+| Pre-route R and C against extraction, nets over 20 um | within 5% | engine within 2.0% on M2 to M5; top within 4.7% on M2 to M7 (worst M5 C 0.953) | engine run 41, top run 42 |
+| WNS after placement, CTS and global route against sign-off | at most 47 ps optimistic | engine -0.9, 10.1 and -18.3 ps; top -89.9, 14.1 and 5.4 ps | engine run 41, top run 42 |
+| Top channels | at most 12 um | widest channel 12.0 um, north and south bands 11.76 and 12.0 um | top run 42 |
+| SLVT share | at most 28% of cells | 2 of 27,387 engine cells, 413 of 11,516 at the top (most in the egress chains) | engine run 41, top run 42 |
+| Engine cells (estimate 24,000, design review 28,000 to 31,000) | planned size | 22,925 synthesized, 27,387 routed | engine run 41 |
+| Top cells (estimate 14,000 of its own logic) | planned size | 8,154 synthesized (with its 10 macros), 11,516 routed | top run 42 |
+| Cells of the whole block (requirements: about 110,000) | none | 121,064 routed (11,516 and four engines of 27,387) | runs 41 and 42 |
 
 ## What is closed and what is open
 
-Closed, as measured by the sign-off run (engine run 39, top run 40): setup and
-hold of both levels at SS and FF in both modes on extracted parasitics; LVS
-and DRC at both levels in the windows that sign-off draws; every slew and
-capacitance limit at both levels, and clock slew at TT; the port registers
-within each clock's limit of its mean; the engine's static IR drop within its
-0.5% share; the top's supply grid, clock-domain crossings and gate-level runs
-from every start; routing at both levels; flat insertion and skew across the
-hierarchy at SS and FF; the engine's correlation and the WNS correlation of
-the top; the level report at both levels, the scan
+Closed, as measured by the sign-off run (engine run 41, top run 42): the
+engine's sign-off; setup and hold of both levels at SS and FF in both modes on
+extracted parasitics; LVS and DRC at both levels in the windows that sign-off
+draws; every slew and capacitance limit at both levels, and clock slew at TT;
+the port registers within each clock's limit of its mean; the engine's static
+IR drop within its 0.5% share; the top's supply grid, clock-domain crossings
+and gate-level runs from every start; routing at both levels; flat timing at
+SS and FF in both modes, with insertion, skew and the egress budget; both
+correlation targets at both levels; the level report at both levels, the scan
 shift through every chain of both levels and the four-state reset check. The
 specification, the reference model, the RTL of both levels, both
 self-checking benches with their mutants, the Murphi models, and the
@@ -96,20 +85,17 @@ constraints of both levels and modes are done, and coverage runs in CI at both
 levels. `make views` builds the hand-off views, and the integration notes, the
 flow guide and the correlation record are written.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending` where sign-off
+judges it:
 
-- Flat timing of run 40: egress data of `out_type` at 544.8 ps against 533 ps
-  (2 of 130 ports), and hold at FF of -5.0 ps on `scan_in[33]` to
-  `stream_data[48]_reg/SI`. The ECO's clock swaps hold the top's registers to
-  the skew window but not yet to the egress budget
-  ([runs/signoff_run39_40.rst](runs/signoff_run39_40.rst)).
-- The top's R and C correlation of run 40 (M4 C 0.947, M6 C 1.087); the fit
-  dates from run 35.
 - Static IR drop at the top (3.341% and 4.620% against 2.5%) stays open after
   three recorded attempts ([runs/top_run15.rst](runs/top_run15.rst)). Each
   engine draws 86 mW, against the 14 mW that the budget split assumed.
 - Review finding C5 (scan coverage lost at the engine's asynchronous reset
   register) is open.
+- Margins that are thin but pass: 26 egress data registers sit less than
+  10 ps inside the output budget (3.6 ps at the worst), flat hold at FF is
+  +1.4 ps, and the top's M5 C is 0.3 points inside the 5% limit.
 
 ## Tools
 
