@@ -202,16 +202,18 @@ C1 to C7 are open unless the last column names a fix that is in.
      - The engine pins take no delay stage, the tree builder's delay buffers
        are taken out, the whole top leads the engines by 15 ps, and each
        egress chain is an ``SDFHx4``, an ``INVx2`` and the port buffer in
-       SLVT. Flat timing of runs 37 and 38 puts egress data at the pins at
-       most 493.5 ps after the pin edge, with 93.2 ps of skew.
+       SLVT, and the top's ECO holds each egress register under its own
+       bound. Flat timing of runs 41 and 42 puts egress data at the pins at
+       most 529.4 ps after the pin edge, with 60.3 ps of skew.
      - ``make flat-timing``, egress budget
    * - C2
      - The engines take a delay stage while their mean plus the tolerance is
        under the 565 ps cap, so a mean of 554 ps becomes about 573 ps, and no
        check reads the engines' latest register.
      - moderate
-     - The engine pins no longer take delay stages. Flat timing of runs 37
-       and 38 puts every register at most 457.2 ps after the pin edge.
+     - The engine pins no longer take delay stages. Flat timing of runs 41
+       and 42 puts every register and macro clock pin at most 459.2 ps after
+       the pin edge.
      - ``make flat-timing``, insertion to every register
    * - C3
      - The FIFO clock buffers hang on their nearest leaf's input before the

@@ -164,13 +164,12 @@ meets the first (581.2 ps at ``out_data[40]_reg``) and misses the second
 the same run gives 298.5 to 394.7 ps on ``dec_clk`` and 62.8 to 83.5 ps on
 ``dsp_clk``.
 
-The latest figures come from flat timing of top run 38 with engine run 37,
-the sign-off run. Every ``dec_clk`` sink lies between 358.6 and 457.2 ps
-(mean 416.5 ps) at SS, and the skew across the hierarchy is 93.2 ps at SS and
-81.6 ps at FF. The engine pins see the clock within 1.8 ps of each other
-(182.6 to 184.4 ps), and the engine's own tree takes 244.6 to 295.7 ps (mean
-261.9 ps) in its own run. ``dsp_clk`` takes 236.5 to 308.5 ps. The table
-above is not yet redrawn from that run.
+The latest figures come from flat timing of top run 42 with engine run 41,
+the release run. Every ``dec_clk`` sink lies between 393.3 and 459.2 ps
+(mean 418.4 ps) at SS, and the skew across the hierarchy is 60.3 ps at SS and
+71.9 ps at FF. The engine's own tree takes 244.5 to 295.6 ps (mean 261.9 ps)
+in its own run. ``dsp_clk`` takes 238.4 to 311.0 ps at SS. The table above is
+not yet redrawn from that run.
 
 Port timing
 ===========
@@ -236,9 +235,9 @@ uncertainty 8 ps on both.
 In terms of the clock at the block's pins, the mean arrival is added to the
 budgets. Ingress data may change only from the mean arrival to 480 ps after it,
 and egress data changes only from the mean arrival to 941 - 28 - 380 = 533 ps
-after it. Sign-off of top run 38 gives the means below.
+after it. Sign-off of top run 42 gives the means below.
 
-.. list-table:: Mean register arrival and data windows at the pins (top run 38)
+.. list-table:: Mean register arrival and data windows at the pins (top run 42)
    :header-rows: 1
    :widths: 14 10 30 46
 
@@ -248,35 +247,36 @@ after it. Sign-off of top run 38 gives the means below.
      - Data changes only between (ps after each pin edge)
    * - ``dsp_clk``
      - SS
-     - 277.5, with 386 port registers
-     - 277.5 and 757.5 (ingress)
+     - 285.5, with 386 port registers
+     - 285.5 and 765.5 (ingress)
    * - ``dsp_clk``
      - TT
-     - 205.2
-     - 205.2 and 685.2 (ingress)
+     - 211.0
+     - 211.0 and 691.0 (ingress)
    * - ``dsp_clk``
      - FF
-     - 163.2
-     - 163.2 and 643.2 (ingress)
+     - 167.6
+     - 167.6 and 647.6 (ingress)
    * - ``dec_clk``
      - SS
-     - 404.1, with 133 port registers
-     - 404.1 and 937.1 (egress)
+     - 420.9, with 134 port registers
+     - 420.9 and 953.9 (egress)
    * - ``dec_clk``
      - TT
-     - 321.0
-     - 321.0 and 854.0 (egress)
+     - 334.7
+     - 334.7 and 867.7 (egress)
    * - ``dec_clk``
      - FF
-     - 274.2
-     - 274.2 and 807.2 (egress)
+     - 285.9
+     - 285.9 and 818.9 (egress)
 
 The specification also sets a tighter egress target in pin terms. Egress data
 must be at the pins 533 ps after the ``dec_clk`` pin edge (Zipper Decoder
 Specification, section Clock insertion). The top's registers lead the engines
-for this, and the egress chains are fast SLVT cells. Flat timing of run 38
-puts egress data at the pins at most 493.5 ps after the pin edge at SS
-(``out_valid``), so the PCS can take either window.
+for this, the egress chains are fast SLVT cells, and the top's ECO holds each
+egress register under its own bound. Flat timing of run 42 puts egress data at
+the pins at most 529.4 ps after the pin edge at SS (``out_data[96]``), so the
+PCS can take either window.
 
 Inside the block each engine port has 400 ps outside the engine, derived in
 the Zipper Decoder Specification, section Port budgets. Each clock-domain
