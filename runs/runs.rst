@@ -434,6 +434,26 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 0
      - 11,516
      - 1,744.1
+   * - 43
+     - engine, ``a2c8a24``, clean checkout (sign-off run)
+     - SIGNOFF PASS
+     - +15.5
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 27,334
+     - 4,412.8
+   * - 44
+     - top, ``a2c8a24`` with engine run 43, clean checkout (sign-off run)
+     - detailed route; the ECO's reroute was unfinished when the work landed
+     - -13.4
+     - -16.3
+     - -1.0
+     - 0
+     - 0
+     - 11,359
+     - 1,713.2
 
 Records
 =======
@@ -465,6 +485,13 @@ Records
 - Top run 38, the clock plan of trial F and the sign-off run
 - Runs 39 and 40, the strip blockages and the clock swaps
 - Runs 41 and 42, the egress bounds and the top's own R and C
+- Runs 43 and 44, the sign-off run from a clean checkout
+
+Runs 43 and 44 are a ``make signoff`` of ``a2c8a24`` from a clean checkout on
+a new machine, with every stage built afresh. The engine took 2 hours 40
+minutes to its views (detailed route 7,435 s) and signed off. The top reached
+its ECO, whose reroute had not finished when the work was landed, so its
+figures are those of detailed route.
 
 Runs 37 and 38 are the sign-off run: ``make engine-views`` in a fresh clone
 with an empty build folder, then ``make signoff`` in the same clone on
