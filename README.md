@@ -31,10 +31,12 @@ The pending file was updated after that run.
 A `make signoff` of `a2c8a24` from a clean checkout, on a new machine with
 every stage built afresh, gave engine run 43 SIGNOFF PASS (setup +15.5 ps,
 hold +2.0 ps, 27,334 cells), and its release bars passed too. Its top, run 44,
-was still in the ECO's detailed route when this work was landed (108 nets
-rerouted after 36 hold buffers on the FIFO's write data), so the clean-checkout
-run has not yet signed off the top, and the figures below stay those of runs
-41 and 42 ([runs/signoff_run43_44.rst](runs/signoff_run43_44.rst)).
+routed clean and passed every sign-off check that had reported when this work
+was landed except two: the IR drop, as before, and the clock slew at TT on one
+counter register (64.4 ps against 60 ps, now in `signoff/pending`). Its DRC
+verdict, release bars, flat timing and own scripts had not finished. The
+figures below therefore stay those of runs 41 and 42
+([runs/signoff_run43_44.rst](runs/signoff_run43_44.rst)).
 
 Release 1.0 is built from the routed databases of runs 41 and 42 (design
 commit `78c92ce`), and it is not signed off. The release bars (`signoff run
@@ -99,11 +101,15 @@ judges it:
 - Static IR drop at the top (3.341% and 4.620% against 2.5%) stays open after
   three recorded attempts ([runs/top_run15.rst](runs/top_run15.rst)). Each
   engine draws 86 mW, against the 14 mW that the budget split assumed.
-- The top from a clean checkout: run 44 had not finished its ECO when this
-  work was landed, so the whole `make signoff` of one commit from a clean
-  checkout has signed off only the engine (run 43). Its ECO added 36 hold
-  buffers on the FIFO's write data on `dsp_clk`, and the reroute of 108 nets
-  there was slow to converge.
+- The top from a clean checkout (run 44) misses the clock slew limit at TT on
+  one pin, `u_counter1.high_half[35]_reg/CLK` at 64.4 ps against 60 ps, a
+  leaf that spreads 16 counter registers over 64 by 68 um. The top's ECO does
+  not yet check clock slew at TT. Its remaining steps did not finish before
+  landing.
+- The IR reading rests on one node for each engine at its centre, which
+  carries the whole engine's current. The top's own cells read at most 1.72%
+  on VDD and 2.47% on VSS in run 44. Whether that makes the IR row a fault of
+  the sign-off command's model is not yet settled.
 - Review finding C5 (scan coverage lost at the engine's asynchronous reset
   register) is open.
 - Margins that are thin but pass: 26 egress data registers sit less than
