@@ -6,8 +6,7 @@ Run 43 is the engine and run 44 the top of one ``make signoff`` on commit
 ``a2c8a24``, in a fresh clone with an empty build folder on a new machine. No
 stage was taken from an earlier build, so every database of both levels, the
 engine's detailed route included, was made by this run. The run started at
-19:53 UTC. When the work was landed at 01:45 UTC the top's sign-off had
-reported every check but drc, and the top's release bars, flat timing, both
+19:53 UTC. The top's sign-off ended at 01:54 UTC, and the top's release bars, flat timing, both
 correlation scripts, the level report, the scan simulation and the four-state
 check had not finished or not started, so they are not recorded here. The flow is the one that built runs 41 and
 42, whose commits after ``78c92ce`` change only records and documents.
@@ -120,8 +119,8 @@ detailed route passed over the whole die four times (178, 164, 164 and 0
 violations), which took most of the ECO's 73 minutes. It ended with 0 router
 markers.
 
-``signoff run signoff/zipper_decoder.toml -j 8`` had reported every check
-except drc at landing. Every other check passed except two::
+``signoff run signoff/zipper_decoder.toml -j 8`` passed every check except
+two, DRC included (``PASS  drc  3 of 3 items passed, 2154 s``)::
 
     FAIL  clocks       14 of 16 items passed, 358 s
             fail slew/func/TT: 64.403 ps (at most 60), u_counter1.high_half[35]_reg/CLK; 1 of 2132 pins over
@@ -129,6 +128,7 @@ except drc at landing. Every other check passed except two::
     OPEN  ir           0 of 2 items passed, 911 s
             fail drop/VDD: 3.3424 % (at most 2.5), 23.4 mV at u_engine0 (67.414, 82.2)
             fail drop/VSS: 4.6213 % (at most 2.5), 32.3 mV at u_engine2 (254.033, 82.2)
+    SIGNOFF FAIL zipper_decoder (not signed off): 27 passed; failed: clocks; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The top is therefore not signed off on this run, since the clock slew miss
 was not listed when it ran. Run 42 read 53.3 ps at worst on the same flow.
@@ -182,6 +182,6 @@ settled, and the row keeps its three recorded attempts.
      - 6 nets
      - 108 nets, 4,397 s
 
-What was not checked in this run: the top's DRC verdict, its release bars,
+What was not checked in this run: the top's release bars,
 flat timing, the correlation scripts, the level report, the scan shift
 simulation and the four-state check.

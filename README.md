@@ -31,10 +31,11 @@ The pending file was updated after that run.
 A `make signoff` of `a2c8a24` from a clean checkout, on a new machine with
 every stage built afresh, gave engine run 43 SIGNOFF PASS (setup +15.5 ps,
 hold +2.0 ps, 27,334 cells), and its release bars passed too. Its top, run 44,
-routed clean and passed every sign-off check that had reported when this work
-was landed except two: the IR drop, as before, and the clock slew at TT on one
-counter register (64.4 ps against 60 ps, now in `signoff/pending`). Its DRC
-verdict, release bars, flat timing and own scripts had not finished. The
+routed clean and gave SIGNOFF FAIL with 27 checks passing, DRC and LVS among
+them. It failed on the clock slew at TT on one counter register (64.4 ps
+against 60 ps, now in `signoff/pending`), and the IR drop stays open as
+before. Its release bars, flat timing and own scripts had not finished when
+this work was landed. The
 figures below therefore stay those of runs 41 and 42
 ([runs/signoff_run43_44.rst](runs/signoff_run43_44.rst)).
 
