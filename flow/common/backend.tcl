@@ -228,11 +228,25 @@ proc report_paths {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 }
 
-# Extract as sign-off does, with the kit's cut resistances, which the rules leave out, and
-# annotate both corners from the one SPEF
+# Extract as sign-off does, with the resistance of every cut layer from the kit's setRC.tcl,
+# since the rules and the technology LEF give the cuts none, and annotate both corners from
+# the one SPEF. The kit gives kohm a cut and the database takes ohm.
 proc extract_corners {spef} {
-    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    set handle [open $::tech(platform)/setRC.tcl]
+    set cuts 0
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)\s*$} $line -> layer kohms]} {
+            set cut [[ord::get_db_tech] findLayer $layer]
+            if {$cut eq "NULL" || ![string is double -strict $kohms]} {
+                error "extract_corners: cannot apply '$line'"
+            }
+            $cut setResistance [expr {round(10000.0 * $kohms) / 10.0}]
+            incr cuts
+        }
+    }
+    close $handle
+    if {$cuts != 8} {
+        error "extract_corners: $::tech(platform)/setRC.tcl gives $cuts cut resistances, not V1 to V8"
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::tech(platform)/rcx_patterns.rules

@@ -68,6 +68,7 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && ![llength [slew_violators]]} {
     puts "eco: nothing to mend, the routed database passes unchanged"
     write_stage eco
     extract_corners $out/eco.spef
+    read_constraints $sdc_flow
     report_stage eco
     return
 }
@@ -460,9 +461,11 @@ if {[llength $touched]} {
     }
 }
 
-# Save before extraction, then time
+# Save before extraction, then time, with the port budgets read again on the extracted clock
+# arrival
 write_stage eco
 extract_corners $out/eco.spef
+read_constraints $sdc_flow
 report_stage eco
 report_paths eco
 set handle [open $out/eco.rpt a]

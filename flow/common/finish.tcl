@@ -7,7 +7,6 @@ read_corners
 read_stage eco
 set_layers
 set ::clock_tree_built 1
-read_constraints $sdc_flow
 
 # Fill every free site with plain fillers of every threshold flavour, so that each gap gets
 # the implant of its neighbours. Decap cells carry M1 and could break spacing to the routed wires.
@@ -56,7 +55,9 @@ exec klayout -zz -rd design_name=$top -rd in_def=$out/final.def -rd in_files=[jo
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "final: wrote $out/final.gds"
 
-# Extract and time
+# Extract, then read the constraints, whose port budgets follow the extracted clock arrival,
+# and time
 extract_corners $out/final.spef
+read_constraints $sdc_flow
 report_stage final
 report_paths final

@@ -53,8 +53,10 @@ foreach strip $strips {
 write_stage route
 write_def $out/route.def
 
-# Extract and time
+# Extract, read the constraints again so that the port budgets follow the extracted clock
+# arrival, and time
 extract_corners $out/route.spef
+read_constraints $sdc_flow
 report_stage route
 set handle [open $out/route.rpt a]
 puts $handle "router markers $markers"
