@@ -48,6 +48,7 @@
       "+test=status",
       "+test=restart",
       "+test=dsp_reset",
+      "+test=dsp_reset_traffic",
       "+test=dec_reset",
       "+test=config"
     ]

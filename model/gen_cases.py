@@ -12,7 +12,7 @@ sys.dont_write_bytecode = True
 
 import bch
 from engine import Engine
-from top import ENGINES, STATUS, Decoder
+from top import ENGINES, PAYLOAD, STATUS, Decoder
 from zipper import (DELAYS, GROUP_WIDTH, PAYLOAD_BITS, PAYLOAD_MASK, ROW_BITS, WINDOW, Channel,
                     StreamEncoder, mark)
 
@@ -35,16 +35,28 @@ CONFIG = 0x02
 IDLE = 0x10
 DSP_RESET = 0x20
 DEC_RESET_ITEM = 0x21
+DSP_RESET_LIVE = 0x22
 WAIT = 0x30
+
+# Output line kinds that give the payload of a stream ended by a dsp_clk reset in traffic once for
+# each count of rows that the reset may take from the FIFO: a VARIANTS line with the number of
+# variants, a VARIANT line with the count before each variant's own payload words, and a VARIANTS_END
+# line. The words that every variant shares stand before the VARIANTS line.
+VARIANTS = 0x30
+VARIANT = 0x31
+VARIANTS_END = 0x32
+LOST_MAX = 8
 
 # Flip counts per row, weighted by index
 WORKLOAD_FLIPS = (45, 30, 15, 7, 3)
 TOP_WORKLOAD_FLIPS = (60, 26, 9, 4, 1)
 LIGHT_FLIPS = (85, 12, 3)
+TWO_FLIPS = (70, 22, 8)
 
 # Reliability of flipped bits (levels 0..3)
 FLIPPED = (0.35, 0.25, 0.22, 0.18)
 MOSTLY_LOW = (0.40, 0.30, 0.20, 0.10)
+UNFLAGGED = (0.50, 0.30, 0.20, 0.0)
 
 PATTERNS = ("single", "single_parity", "single_extended", "single_reliable", "double",
             "double_extended", "double_parity", "triple", "triple_s1_zero", "triple_spread",
@@ -52,7 +64,8 @@ PATTERNS = ("single", "single_parity", "single_extended", "single_reliable", "do
 PATTERN_SPACING = 7
 
 ENGINE_CASES = ("workload", "clean", "errors", "veto_off", "bypass", "restart", "reset", "prestart")
-TOP_CASES = ("workload", "clean", "errors", "status", "restart", "dsp_reset", "dec_reset", "config")
+TOP_CASES = ("workload", "clean", "errors", "status", "restart", "dsp_reset", "dsp_reset_traffic", "dec_reset",
+             "config")
 
 
 def low(rng):
@@ -513,6 +526,9 @@ class TopCase:
     def dsp_reset(self):
         self.add(("dsp_reset",))
 
+    def dsp_reset_live(self):
+        self.add(("dsp_reset_live",))
+
     def dec_reset(self):
         self.add(("dec_reset",))
         self.truth.append([])
@@ -539,7 +555,7 @@ def apply_item(model, item):
         model.config(item[1])
     elif kind == "idle":
         model.idle(item[1])
-    elif kind == "dsp_reset":
+    elif kind in ("dsp_reset", "dsp_reset_live"):
         model.dsp_reset()
     elif kind == "dec_reset":
         model.dec_reset()
@@ -667,6 +683,88 @@ def top_dsp_reset():
     return case
 
 
+def top_dsp_reset_traffic():
+    """dsp_clk resets in full-rate traffic, each more than 64 rows after the last start.
+
+    The rows that a reset finds in the FIFO are lost, and their count depends on the clock phases, so
+    the payload of each stream that a reset ends is given for every count up to LOST_MAX."""
+    case = TopCase("dsp_reset_traffic", 209, flipped=UNFLAGGED)
+    case.packet(settings=(3, 1, 0))
+    case.rows(1200, TWO_FLIPS)
+    for _ in range(4):
+        case.dsp_reset_live()
+        case.rows(300, TWO_FLIPS)
+    case.rows(TERMINATION, TWO_FLIPS, payload=0)
+    case.wait()
+    return case
+
+
+def live_streams(items):
+    """Split the items at each dsp_clk reset in traffic."""
+    streams = [[]]
+    for item in items:
+        if item[0] == "dsp_reset_live":
+            streams.append([])
+        else:
+            streams[-1].append(item)
+    return streams
+
+
+def stream_words(settings, items, lost):
+    """Payload words of one stream that a dsp_clk reset ends with `lost` of its last rows in the FIFO.
+
+    The next stream's start flushes the partial word, and its rows read nothing of the old stream,
+    so the old stream's words depend on its own rows alone."""
+    rows = [item for item in items if item[0] == "data"]
+    if any(item[0] not in ("data", "config") for item in items) or lost > len(rows):
+        raise RuntimeError("a stream ended by a dsp_clk reset in traffic holds only rows and settings")
+    kept = items[:len(items) - lost] if lost else list(items)
+    if any(item[0] != "data" for item in items[len(items) - lost:]):
+        raise RuntimeError("the rows that a dsp_clk reset may take follow the stream's last packet")
+    taken = len(rows) - lost
+    flush = [("dsp_reset",)] + [("data", 0, 0)] * (TERMINATION + 1)
+    model = run_top(settings + kept + flush)
+    words = [word for kind, word in payload_lines(model)]
+    return words[:(taken * PAYLOAD_BITS + 127) // 128]
+
+
+def live_lines(case):
+    """Output lines of a case with dsp_clk resets in traffic: the variants of each stream that a reset
+    ends, then the lines that follow the last of them."""
+    lines = []
+    settings = []
+    whole = []
+    for items in live_streams(case.items)[:-1]:
+        variants = [stream_words(settings, items, lost) for lost in range(LOST_MAX + 1)]
+        whole.extend(variants[0])
+
+        # The words that every variant shares lead, then each variant's own
+        common = 0
+        while all(len(words) > common and words[common] == variants[0][common] for words in variants):
+            common += 1
+        lines.extend((PAYLOAD, word) for word in variants[0][:common])
+        lines.append((VARIANTS, LOST_MAX + 1))
+        for lost, words in enumerate(variants):
+            lines.append((VARIANT, lost))
+            lines.extend((PAYLOAD, word) for word in words[common:])
+        lines.append((VARIANTS_END, 0))
+        settings = settings + [item for item in items if item[0] == "config"]
+
+    # With no row lost, the streams' own words must be the case's, and the lines after them follow
+    seen = 0
+    for position, (kind, word) in enumerate(case.model.lines):
+        if seen == len(whole):
+            break
+        if kind != PAYLOAD or word != whole[seen]:
+            raise RuntimeError("the streams' own payload differs from the case's payload with no row lost")
+        seen += 1
+    else:
+        position = len(case.model.lines)
+    if seen != len(whole):
+        raise RuntimeError("the case's payload is shorter than its streams' own")
+    return lines + case.model.lines[position:]
+
+
 def top_dec_reset():
     case = TopCase("dec_reset", 207)
 
@@ -738,12 +836,25 @@ def check_top(case):
         checks.append(("a deferred start takes the latest settings", payload != payload_lines(other)))
     if name == "dsp_reset":
         checks.append(("a restart waits for the start spacing", model.stats["deferred_rows"] > 0))
+    if name == "dsp_reset_traffic":
+        # Each reset's start lands on the first row after it, every row is correctable when each stream
+        # starts where the line side starts it, and a row lost to a reset changes its stream's payload
+        resets = sum(1 for item in case.items if item[0] == "dsp_reset_live")
+        checks.append(("one start per stream", model.stats["starts"] == resets + 1))
+        checks.append(("no start deferred", model.stats["deferred_rows"] == 0))
+        checks.append(("no residual error", top_residual(case)["rows"] == 0))
+        streams = live_streams(case.items)
+        checks.append(("a lost row alters the stream's payload",
+                       all(stream_words([], streams[0], 0) != stream_words([], streams[0], lost)
+                           for lost in range(1, LOST_MAX + 1))))
     if name in ("workload", "errors", "status", "restart", "dsp_reset", "dec_reset", "config"):
         other = run_top(case.items, engine_mutant="no_veto")
         checks.append(("veto alters the payload", payload != payload_lines(other)))
     if name == "clean":
         checks.append(("no correction in a clean stream", sum(sum(c) for c in model.counters) == 0))
-    checks.append(("exact reply at the end", model.lines[-1][0] == STATUS))
+    if name != "dsp_reset_traffic":
+        # The counters at the end depend on the rows that the resets take from the FIFO
+        checks.append(("exact reply at the end", model.lines[-1][0] == STATUS))
     return checks
 
 
@@ -773,16 +884,21 @@ def write_top(case):
                 handle.write(f"{IDLE:02x}{item[1]:02x}{0:096x}\n")
             elif kind == "dsp_reset":
                 handle.write(f"{DSP_RESET:02x}{0:098x}\n")
+            elif kind == "dsp_reset_live":
+                handle.write(f"{DSP_RESET_LIVE:02x}{0:098x}\n")
             elif kind == "dec_reset":
                 handle.write(f"{DEC_RESET_ITEM:02x}{0:098x}\n")
             elif kind == "wait":
                 handle.write(f"{WAIT:02x}{0:098x}\n")
         handle.write(f"{END:02x}{0:098x}\n")
+    lines = case.model.lines
+    if any(item[0] == "dsp_reset_live" for item in case.items):
+        lines = live_lines(case)
     with open(base + ".out.hex", "w") as handle:
-        for kind, word in case.model.lines:
+        for kind, word in lines:
             handle.write(f"{kind:02x}{word:032x}\n")
         handle.write(f"{END:02x}{0:032x}\n")
-    for suffix, count in ((".in.hex", len(case.items)), (".out.hex", len(case.model.lines))):
+    for suffix, count in ((".in.hex", len(case.items)), (".out.hex", len(lines))):
         if count + 1 > TOP_DEPTH:
             raise RuntimeError(f"{case.name}{suffix} has {count + 1} lines, more than {TOP_DEPTH}")
 
@@ -831,7 +947,7 @@ def main():
 
     # Build, run and write the decoder cases
     top_builders = (top_workload, top_clean, top_errors, top_status, top_restart, top_dsp_reset,
-                    top_dec_reset, top_config)
+                    top_dsp_reset_traffic, top_dec_reset, top_config)
     print("decoder cases")
     for builder in top_builders:
         case = builder()

@@ -7,13 +7,16 @@ module zipper_decoder_tb;
   localparam int IN_LINES = 16384;
   localparam int OUT_LINES = 16384;
   localparam int MARKERS = 256;
-  localparam real DSP_PERIOD_NS = 1.066;
+  // dsp_clk at 937.5 MHz: periods of 1067, 1067 and 1066 ps in turn, 3.2 ns every three
+  localparam real DSP_PERIOD_NS = 3.2 / 3.0;
   localparam int SHOWN = 8;
   localparam int GIVE_UP = 64;
   localparam int IDLE_CYCLES = 200;
   localparam int PACKING_WORDS = 111;
   localparam int PAYLOAD_BITS = 111;
   localparam int RATE_WORDS = 2000;
+  localparam int MAX_STREAMS = 16;
+  localparam int LOST_MAX = 8;
   localparam int DSP_DRAIN_CYCLES = 12;
   localparam int RELEASE_EDGES = 3;
   localparam int TRAFFIC_CYCLES = 8;
@@ -26,12 +29,16 @@ module zipper_decoder_tb;
   localparam logic [7:0] ITEM_IDLE = 8'h10;
   localparam logic [7:0] ITEM_DSP_RESET = 8'h20;
   localparam logic [7:0] ITEM_DEC_RESET = 8'h21;
+  localparam logic [7:0] ITEM_DSP_RESET_LIVE = 8'h22;
   localparam logic [7:0] ITEM_WAIT = 8'h30;
   localparam logic [7:0] ITEM_END = 8'hff;
 
   localparam logic [7:0] WORD_PAYLOAD = 8'h00;
   localparam logic [7:0] WORD_STATUS = 8'h01;
   localparam logic [7:0] WORD_DEC_RESET = 8'h20;
+  localparam logic [7:0] WORD_VARIANTS = 8'h30;
+  localparam logic [7:0] WORD_VARIANT = 8'h31;
+  localparam logic [7:0] WORD_VARIANTS_END = 8'h32;
   localparam logic [7:0] WORD_END = 8'hff;
 
   // Status bits outside the counters, engine index, threshold, veto enable and bypass
@@ -102,6 +109,16 @@ module zipper_decoder_tb;
   int reply_due = -1;
   longint reply_from_cycle = 0;
 
+  // Streams that dsp_clk resets in traffic end. The first row of stream s is row stream_first[s]; the
+  // payload of each stream that a reset ends is chosen by the rows that the reset took from the FIFO.
+  logic [127:0] row_data [IN_LINES];
+  int rows_total = 0;
+  int stream_count = 1;
+  int stream_first [MAX_STREAMS];
+  int lost_rows [MAX_STREAMS];
+  int engine_next_row = 0;
+  int starts_checked = 0;
+
   // Results
   int errors = 0;
   int mismatches = 0;
@@ -114,8 +131,14 @@ module zipper_decoder_tb;
   // Generate dsp_clk
   initial begin
     forever begin
-      #(DSP_PERIOD_NS / 2.0);
-      dsp_clk = ~dsp_clk;
+      for (int phase = 0; phase < 3; phase++) begin
+        realtime period;
+        period = phase == 2 ? 1.066 : 1.067;
+        #(period / 2.0);
+        dsp_clk = 1'b1;
+        #(period / 2.0);
+        dsp_clk = 1'b0;
+      end
     end
   end
 
@@ -270,6 +293,89 @@ module zipper_decoder_tb;
     end
   endfunction
 
+  // Follow the rows into u_engine0 in a case with dsp_clk resets in traffic
+  // Each row must be the next row sent, or else the first row of the next stream, when the reset that
+  // begins that stream took the rows in between from the FIFO. A row carries in_start exactly when it is
+  // the first row of a stream, so no row read before a reset takes the start and no later row does.
+  always @(posedge dec_clk) begin
+    if (stream_count > 1 && dut.u_engine0.in_valid === 1'b1) begin
+      check_engine_row(dut.u_engine0.in_start, dut.u_engine0.in_data);
+    end
+  end
+
+  function automatic void check_engine_row(logic start, logic [127:0] data);
+    int next_stream = stream_count;
+    int row = -1;
+    for (int stream = stream_count - 1; stream >= 1; stream--) begin
+      if (stream_first[stream] >= engine_next_row) next_stream = stream;
+    end
+    if (engine_next_row < rows_total && data === row_data[engine_next_row]) begin
+      row = engine_next_row;
+    end else if (next_stream < stream_count && data === row_data[stream_first[next_stream]]) begin
+      row = stream_first[next_stream];
+    end
+    if (row < 0) begin
+      fail($sformatf("the row into u_engine0 is neither row %0d nor the first row of the next stream", engine_next_row));
+      return;
+    end
+    if (row == 0 || (next_stream < stream_count && row == stream_first[next_stream])) begin
+      if (start !== 1'b1) begin
+        fail($sformatf("row %0d, the first row taken after dsp_clk reset %0d, reaches u_engine0 without in_start", row,
+                       next_stream - 1));
+      end
+      starts_checked++;
+      if (row > 0) begin
+        lost_rows[next_stream - 1] = row - engine_next_row;
+        $display("dsp_clk reset %0d: %0d rows taken from the FIFO, row %0d starts the next stream", next_stream - 1,
+                 row - engine_next_row, row);
+        if (row - engine_next_row > LOST_MAX) begin
+          fail($sformatf("dsp_clk reset %0d took %0d rows, more than the case gives payload for", next_stream - 1,
+                         row - engine_next_row));
+        end else begin
+          compose_payload();
+        end
+      end
+    end else if (start !== 1'b0) begin
+      fail($sformatf("row %0d reaches u_engine0 with in_start, %0d rows after its stream's first row", row,
+                     row - stream_first[next_stream - 1]));
+    end
+    engine_next_row = row + 1;
+  endfunction
+
+  // Compose the expected payload from the case's lines, with the variant of each stream's end that
+  // lost_rows gives. No word that has already been compared may change.
+  function automatic void compose_payload();
+    int group = -1;
+    int variant = -1;
+    bit in_group = 1'b0;
+    int count = 0;
+    for (int line = 0; line < OUT_LINES; line++) begin
+      logic [7:0] kind;
+      kind = out_items[line][135:128];
+      if (kind == WORD_END) break;
+      case (kind)
+        WORD_VARIANTS: begin
+          group++;
+          in_group = 1'b1;
+          variant = -1;
+        end
+        WORD_VARIANT: variant = int'(out_items[line][31:0]);
+        WORD_VARIANTS_END: in_group = 1'b0;
+        WORD_PAYLOAD: begin
+          if (!in_group || (group < MAX_STREAMS && variant == lost_rows[group])) begin
+            if (count < payload_received && out_items[line][127:0] !== payload_expected[count]) begin
+              fail($sformatf("payload word %0d, compared before dsp_clk reset %0d's loss was known, differs", count, group));
+            end
+            payload_expected[count] = out_items[line][127:0];
+            count++;
+          end
+        end
+        default: ;
+      endcase
+    end
+    payload_count = count;
+  endfunction
+
   // Drive one ingress cycle
   // Inputs change at the falling edge of dsp_clk, half a period from the edge that samples them. Verilator
   // applies a nonblocking assignment in an initial block at once, so a drive at the rising edge would race.
@@ -346,9 +452,12 @@ module zipper_decoder_tb;
   // with rows still coming. The pin moves half a period from any rising edge, so the third rising edge after
   // its release is the first that may accept a transfer. The task returns at the falling edge before the
   // second rising edge, so that the next present() call drives for the third.
-  task automatic pulse_reset(bit dec_domain);
+  //
+  // A dsp_clk reset in traffic (live) comes with no drain, right after the last row, and holds the pin low for
+  // five dsp_clk cycles.
+  task automatic pulse_reset(bit dec_domain, bit live = 1'b0);
     longint payload_at_reset;
-    if (!dec_domain) begin
+    if (!dec_domain && !live) begin
       repeat (DSP_DRAIN_CYCLES) present_idle();
     end
     @(negedge dsp_clk);
@@ -361,12 +470,13 @@ module zipper_decoder_tb;
       dec_rst_n = 1'b0;
       check_marker();
     end else begin
-      $display("dsp_clk reset at %0.3f ns", $realtime);
+      $display("dsp_clk reset%s at %0.3f ns", live ? " in traffic" : "", $realtime);
       dsp_rst_n = 1'b0;
+      in_valid = 1'b0;
     end
 
     // Probe every dsp_clk edge while the ingress is held
-    repeat (4) begin
+    repeat (live ? 5 : 4) begin
       if (probe_resets) begin
         present_probe();
       end else begin
@@ -404,6 +514,8 @@ module zipper_decoder_tb;
     string out_name = {"tests/cases/top/", test_name, ".out.hex"};
     int file;
     int line;
+    bit in_group = 1'b0;
+    int variant = -1;
 
     foreach (in_items[index]) in_items[index] = {8'hff, 392'd0};
     foreach (out_items[index]) out_items[index] = {8'hff, 128'd0};
@@ -424,15 +536,42 @@ module zipper_decoder_tb;
     $readmemh(in_name, in_items);
     $readmemh(out_name, out_items);
 
-    // Split the expected output into payload and status streams
+    // Note the rows and the streams that dsp_clk resets in traffic begin
+    for (line = 0; line < IN_LINES; line++) begin
+      logic [7:0] kind;
+      kind = in_items[line][399:392];
+      if (kind == ITEM_END) break;
+      if (kind == ITEM_ROW) begin
+        row_data[rows_total] = in_items[line][127:0];
+        rows_total++;
+      end
+      if (kind == ITEM_DSP_RESET_LIVE) begin
+        if (stream_count == MAX_STREAMS) begin
+          fail($sformatf("%s holds more than %0d streams", in_name, MAX_STREAMS));
+        end else begin
+          stream_first[stream_count] = rows_total;
+          stream_count++;
+        end
+      end
+    end
+    stream_first[0] = 0;
+    foreach (lost_rows[index]) lost_rows[index] = 0;
+
+    // Split the expected output into payload and status streams, with no row lost to a reset at first. A dec_clk
+    // reset's marker stands after the payload words before it.
     for (line = 0; line < OUT_LINES; line++) begin
       logic [7:0] kind;
       kind = out_items[line][135:128];
       if (kind == WORD_END) break;
       case (kind)
+        WORD_VARIANTS: begin
+          in_group = 1'b1;
+          variant = -1;
+        end
+        WORD_VARIANT: variant = int'(out_items[line][31:0]);
+        WORD_VARIANTS_END: in_group = 1'b0;
         WORD_PAYLOAD: begin
-          payload_expected[payload_count] = out_items[line][127:0];
-          payload_count++;
+          if (!in_group || variant == 0) payload_count++;
         end
         WORD_STATUS: begin
           status_expected[status_count] = out_items[line][127:0];
@@ -446,6 +585,7 @@ module zipper_decoder_tb;
       endcase
     end
     if (line == OUT_LINES) fail({out_name, " has no end line"});
+    compose_payload();
     if (status_count % 4 != 0) fail($sformatf("%s holds %0d status words, not whole replies", out_name, status_count));
     if (marker_count > MARKERS) fail($sformatf("%s holds more than %0d reset markers", out_name, MARKERS));
     $display("%s: %0d payload words, %0d status words, %0d dec_clk resets", out_name, payload_count, status_count, marker_count);
@@ -463,7 +603,7 @@ module zipper_decoder_tb;
       case (kind)
         ITEM_ROW, ITEM_PACKET: bound += DSP_PERIOD_NS * (1 + gaps);
         ITEM_IDLE: bound += DSP_PERIOD_NS * argument;
-        ITEM_DSP_RESET, ITEM_DEC_RESET: bound += 200.0;
+        ITEM_DSP_RESET, ITEM_DEC_RESET, ITEM_DSP_RESET_LIVE: bound += 200.0;
         ITEM_WAIT: bound += 2000.0;
         default: bound += 0.0;
       endcase
@@ -473,14 +613,18 @@ module zipper_decoder_tb;
 
   // Measure the coded rate in steady state
   // Take the longest run of payload words in which no gap exceeds six dec_clk periods, which any stall breaks.
-  // Cut it to a whole number of 111-word packing periods from its first word, so that both ends meet the gearbox
-  // at one phase and only one dec_clk period of jitter remains over more than 2,000 words.
+  // Each pair of words a whole number of 111-word packing periods apart meets the gearbox at one phase, but
+  // each word's time is that of a dec_clk edge, up to one period from the ideal. So the span between the
+  // words of a pair is averaged over one pair for each word of the run's first part, at least a packing
+  // period of them, so that the pairs meet dsp_clk and dec_clk at many phases.
   task automatic report_rate();
     int first = 0;
     int best_first = 0;
     int best_words = 0;
     int stored = payload_received < OUT_LINES ? payload_received : OUT_LINES;
     int span;
+    int pairs;
+    real total = 0.0;
     real rate;
 
     for (int word = 1; word <= stored; word++) begin
@@ -492,16 +636,20 @@ module zipper_decoder_tb;
         first = word;
       end
     end
-    span = ((best_words - 1) / PACKING_WORDS) * PACKING_WORDS;
+    span = ((best_words - PACKING_WORDS) / PACKING_WORDS) * PACKING_WORDS;
     if (span < RATE_WORDS) begin
-      fail($sformatf("steady state holds %0d words, fewer than %0d", best_words, RATE_WORDS));
+      fail($sformatf("steady state holds %0d words, fewer than %0d and a packing period", best_words, RATE_WORDS));
       return;
     end
+    pairs = best_words - span;
+    for (int pair = 0; pair < pairs; pair++) begin
+      total += payload_time[best_first + pair + span] - payload_time[best_first + pair];
+    end
 
-    rate = span * 128.0 * 128.0 / 111.0 / (payload_time[best_first + span] - payload_time[best_first]);
-    $display("rate window: words %0d to %0d, %0.3f ns to %0.3f ns", best_first, best_first + span,
-             payload_time[best_first], payload_time[best_first + span]);
-    $display("ideal coded rate at this dsp_clk: %0.3f Gb/s", 128.0 / DSP_PERIOD_NS);
+    rate = span * 128.0 * 128.0 / 111.0 / (total / pairs);
+    $display("rate window: words %0d to %0d, %0.3f ns to %0.3f ns, %0d pairs %0d words apart", best_first,
+             best_first + best_words - 1, payload_time[best_first], payload_time[best_first + best_words - 1], pairs, span);
+    $display("ingress rate at this dsp_clk: %0.3f Gb/s", 128.0 / DSP_PERIOD_NS);
     $display("FIGURE coded_gbps %0.3f", rate);
   endtask
 
@@ -533,6 +681,14 @@ module zipper_decoder_tb;
         end
       end
     end
+    if (stream_count > 1) begin
+      if (engine_next_row != rows_total) begin
+        fail($sformatf("u_engine0 took rows up to %0d of %0d", engine_next_row, rows_total));
+      end
+      if (starts_checked != stream_count) begin
+        fail($sformatf("%0d stream starts seen at u_engine0, %0d expected", starts_checked, stream_count));
+      end
+    end
     $display("%0d payload words and %0d status replies checked", payload_received, replies);
   endtask
 
@@ -548,7 +704,7 @@ module zipper_decoder_tb;
     // Take every reset straight from its pin in test mode
     void'($value$plusargs("test_mode=%b", test_mode));
     probe_resets = (test_name == "dsp_reset" || test_name == "dec_reset");
-    $display("test %s, gaps %0d, test_mode %0d, dec_clk %0.3f ns, dsp_clk %0.3f ns", test_name, gaps, test_mode, dec_period_ns,
+    $display("test %s, gaps %0d, test_mode %0d, dec_clk %0.3f ns, dsp_clk %0.5f ns", test_name, gaps, test_mode, dec_period_ns,
              DSP_PERIOD_NS);
 
     read_cases();
@@ -596,6 +752,9 @@ module zipper_decoder_tb;
         end
         ITEM_DEC_RESET: begin
           pulse_reset(1'b1);
+        end
+        ITEM_DSP_RESET_LIVE: begin
+          pulse_reset(1'b0, 1'b1);
         end
         ITEM_WAIT: begin
           wait_quiet(IDLE_CYCLES);

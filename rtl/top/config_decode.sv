@@ -3,7 +3,7 @@
 module config_decode (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        dsp_rst_n,
+  input  logic        read_rst_n,
   input  logic        entry_valid,
   input  logic        entry_type,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -49,11 +49,13 @@ module config_decode (
     end
   end
 
-  // Hold a restart, from a command or a dsp_clk reset, until a row may start
+  // Hold a restart, from a command or a reset of the read side, until a row may start
+  // The flag is set while the read side is held in reset, so that no row read in the same cycle takes the
+  // start and the flag is not set again after the start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart_pending <= 1'b1;
-    end else if (!dsp_rst_n || (packet_valid && packet[2])) begin
+    end else if (!read_rst_n || (packet_valid && packet[2])) begin
       restart_pending <= 1'b1;
     end else if (row_start) begin
       restart_pending <= 1'b0;

@@ -263,7 +263,7 @@ module zipper_decoder (
   config_decode u_config_decode (
     .clk            (dec_clk),
     .rst_n          (config_rst_n),
-    .dsp_rst_n      (dsp_rst_n_at_dec),
+    .read_rst_n     (read_rst_n),
     .entry_valid    (entry_valid),
     .entry_type     (entry_type),
     .packet         (entry_data[19:0]),
