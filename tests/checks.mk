@@ -2,9 +2,11 @@
 
 .PHONY: scan-sim-engine scan-sim-decoder xcheck
 
-# Stitched netlists, written from each level's placed database. Point SCAN_ENGINE_NETLIST or
-# SCAN_DECODER_NETLIST at a netlist of the flow's own to simulate that instead.
-SCAN_ENGINE_STAGE ?= $(or $(TOP_ENGINE_STAGE),place)
+# Stitched netlists, written from each level's final database, the one that is handed off, with its
+# hold cells and clock swaps. SCAN_ENGINE_STAGE and SCAN_DECODER_STAGE name another stage, and
+# SCAN_ENGINE_NETLIST or SCAN_DECODER_NETLIST a netlist of the flow's own to simulate instead.
+SCAN_ENGINE_STAGE ?= $(or $(TOP_ENGINE_STAGE),final)
+SCAN_DECODER_STAGE ?= final
 SCAN_ENGINE_NETLIST ?= build/scan_sim/zipper_engine/zipper_engine.v
 SCAN_DECODER_NETLIST ?= build/scan_sim/zipper_decoder/zipper_decoder.v
 
@@ -12,8 +14,9 @@ build/scan_sim/zipper_engine/zipper_engine.v: $(zipper_engine_$(SCAN_ENGINE_STAG
 	SCAN_DB=build/zipper_engine/$(SCAN_ENGINE_STAGE)/$(SCAN_ENGINE_STAGE).odb SCAN_NETLIST=$@ \
 	    $(OPENROAD) tests/scan/write_netlist.tcl
 
-build/scan_sim/zipper_decoder/zipper_decoder.v: $(zipper_decoder_place_DONE) tests/scan/write_netlist.tcl
-	SCAN_DB=build/zipper_decoder/place/place.odb SCAN_NETLIST=$@ $(OPENROAD) tests/scan/write_netlist.tcl
+build/scan_sim/zipper_decoder/zipper_decoder.v: $(zipper_decoder_$(SCAN_DECODER_STAGE)_DONE) tests/scan/write_netlist.tcl
+	SCAN_DB=build/zipper_decoder/$(SCAN_DECODER_STAGE)/$(SCAN_DECODER_STAGE).odb SCAN_NETLIST=$@ \
+	    $(OPENROAD) tests/scan/write_netlist.tcl
 
 # Shift every chain of the engine
 scan-sim-engine: $(SCAN_ENGINE_NETLIST)
