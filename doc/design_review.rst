@@ -63,7 +63,8 @@ in the test logs and in ``runs/``, not here.
      - Row counters run on across a start, earlier gathers read zero and
        reliable, and output reads continue, so the next stream or the 4W
        termination rows push the tail out.
-     - engine ``test=restart``, top ``test=restart`` and ``test=dsp_reset``
+     - engine ``test=restart``, top ``test=restart``, ``test=dsp_reset`` and
+       ``test=dsp_reset_traffic``
    * - L2
      - One status request every eight ingress cycles needed more egress slots
        than exist, and 64 requests in a row left about 120 words with nowhere

@@ -106,8 +106,9 @@ Clocks
      - the line side, with the ingress data
      - ingress registers and FIFO write side
 
-The two clocks are asynchronous. In the ``shift`` mode both run at 100 MHz
-from the tester.
+The two clocks are asynchronous. ``dsp_clk`` may run at any frequency from
+250 MHz to 937.5 MHz, with ``dec_clk`` at 1.0625 GHz. In the ``shift`` mode
+both run at 100 MHz from the tester.
 
 ``dec_clk`` enters at the south-west corner, far from most of its loads. A
 placed trunk runs east along the south band, and a two-level H-tree from a
@@ -321,7 +322,10 @@ Hold each pin low for at least four cycles of its clock.
      - carries on
      - ``out_valid`` is 0 from the falling pin, gearbox empty
    * - stream
-     - restart pending once the reset is seen
+     - restart pending while the read side is held. The line side starts a
+       new stream with the first row it sends after a ``dsp_clk`` reset. This
+       aligns only when the reset comes at least 64 rows after the last start,
+       so keep ``dsp_clk`` resets that far apart.
      - the first data row after it starts a stream
 
 After ``dec_rst_n`` is released, its registers leave reset in a fixed order.

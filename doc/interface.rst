@@ -85,7 +85,7 @@ Top ports
      - 1
      - ``dec_clk``
      - east
-     - 0 for a payload word, 1 for a status word
+     - 0 for a payload word, 1 for a status word, 0 when ``out_valid`` is 0
    * - ``out_data``
      - out
      - 128
@@ -294,7 +294,7 @@ pipeline stage of row i in which a port is sampled or driven.
      - 1
      - south
      -
-     - reset, synchronous, active low
+     - reset, synchronous, active low, low for at least one edge
    * - ``in_valid``
      - in
      - 1
@@ -337,7 +337,7 @@ pipeline stage of row i in which a port is sampled or driven.
      - 1
      - east
      - E3
-     - the row is row 0 of a stream
+     - the row is row 0 of a stream, 0 when ``out_valid`` is 0
    * - ``out_cfg``
      - out
      - 8
@@ -480,9 +480,8 @@ any time after ``dec_rst_n`` falls, also inside the receiver's setup window
 while ``out_data`` holds its word. The receiver must be reset by the same pin,
 or ignore the cycle in which ``dec_rst_n`` falls. Inside the engine,
 ``out_valid``, ``out_start`` and ``event_valid`` fall with ``rst_n`` in the
-same way, while ``out_cfg``, ``out_data`` and the event fields clear at the
-next edge, so the rules that tie those fields to their valid hold at every
-edge.
+same way, while ``out_cfg`` and the event fields clear at the next edge, so
+the rules that tie those fields to their valid hold at every edge.
 
 The first cycle in which each port accepts or shows a transfer after each
 reset is given in the Zipper Decoder Specification, section First accepted

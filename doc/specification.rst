@@ -512,6 +512,9 @@ current stream as it is.
 
 A restart command, a ``dec_clk`` reset and a ``dsp_clk`` reset each set the
 restart-pending flag, and requests that arrive while it is set merge into it.
+A reset sets it at every edge at which the read side is held in reset, when no
+row can be read, so a row read before a ``dsp_clk`` reset never takes the
+start.
 The top counts the data rows sent to ``u_engine0`` since the previous start
 row, that row included. The next data row carries ``in_start`` when restart is
 pending and the count is at least 64, and the flag then clears. Start rows are
@@ -519,7 +522,10 @@ therefore at least 64 row numbers apart. A restart that comes sooner is
 deferred to the first data row at which the count reaches 64, and that row
 takes the settings in force when it is sent. The count is taken as at least 64
 only after a ``dec_clk`` reset, the one at power-up included. A ``dsp_clk``
-reset keeps the count, so the start that it causes can be deferred too.
+reset keeps the count, so the start that it causes can be deferred too. The
+line side starts a new stream with the first row it sends after a ``dsp_clk``
+reset. This aligns only when the reset comes at least 64 rows after the last
+start, so keep ``dsp_clk`` resets that far apart.
 
 Counters and status
 -------------------
@@ -561,8 +567,9 @@ then holds at most 238 - 119 = 119 bits in the eighth cycle, which is less than
 a word. Any eight consecutive cycles therefore contain at least one free
 cycle, and fewer rows only add free cycles. A start adds one padded word, so a
 window of 16 cycles that contains a start still has a free cycle. Because
-starts are at least 64 rows apart, a four-word status reply leaves within 64
-cycles at worst, and within about 17 cycles on average at full rate. Payload
+starts are at least 64 rows apart, the last word of a four-word reply leaves
+within 64 ``dec_clk`` cycles of the cycle in which its request is read from
+the FIFO, and within about 17 cycles on average at full rate. Payload
 never waits for status.
 
 Throughput
@@ -600,7 +607,12 @@ The top-level workload prints ``FIGURE coded_gbps``, the payload bits that
 leave the egress in steady state, times 128/111, per ns. Padded bits and status
 words do not count. The specification's goal is at least 120. At full rate the
 figure equals the ingress rate, so the measured interval must hold a data row
-in every ``dsp_clk`` cycle and no configuration packet.
+in every ``dsp_clk`` cycle and no configuration packet. The top testbench runs
+``dsp_clk`` at 937.5 MHz, with periods of 1067, 1067 and 1066 ps in turn. Each
+word leaves at a ``dec_clk`` edge, up to one period from its ideal time, so
+the testbench averages the time between words a whole number of 111-word
+packing periods apart over at least 111 such pairs, which meet the two clocks
+at many phases.
 
 
 Resets and restarts
@@ -690,7 +702,8 @@ next edge.
      - unchanged
      - gearbox empty, ``out_valid = 0`` from the fall of the pin
    * - restart
-     - restart pending once the reset is seen, spacing count kept
+     - restart pending while the read side is held, spacing count kept, the
+       first row read after the reset starts when the count is at least 64
      - restart pending, spacing count taken as at least 64
 
 The read side must stop before the write pointer's return to zero can reach
@@ -803,9 +816,10 @@ Clocks and modes
      - 8 ps
      - west edge
 
-The two clocks are asynchronous. Timing is signed off at SS, 0.63 V and 100 C
-with 5% derates, early and late, on cells and nets, and 10% on the SRAM macros,
-whose view is typical only. Hold is also checked at FF.
+The two clocks are asynchronous. ``dsp_clk`` may run at any frequency from
+250 MHz to 937.5 MHz, with ``dec_clk`` at 1.0625 GHz. Timing is signed off at
+SS, 0.63 V and 100 C with 5% derates, early and late, on cells and nets, and
+10% on the SRAM macros, whose view is typical only. Hold is also checked at FF.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -1387,7 +1401,14 @@ empties the FIFO while the engines and the egress are still busy. The idle
 cycles are needed because a row caught in the FIFO by a ``dsp_clk`` reset may
 or may not be lost, depending on the clock phases, while the reference model,
 which has no cycles, keeps every row. Payload words must leave while
-``dsp_rst_n`` is low.
+``dsp_rst_n`` is low. The ``dsp_reset_traffic`` run resets ``dsp_clk`` with no
+idle cycles, right after a row, and holds the pin low for five cycles. Its
+expected output gives the payload of each stream that a reset ends once for
+each count of rows, 0 to 8, that the reset may take from the FIFO. The
+testbench follows every row into ``u_engine0``: each is the next row sent, or
+the first row of the next stream, when the reset took the rows in between.
+That first row, and no other row, must carry ``in_start``, and the count of
+rows taken picks the stream's payload.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1460,6 +1481,12 @@ which has no cycles, keeps every row. Payload words must leave while
        second within 64 rows of the last start, rows dropped while held, and a
        row at the first accepting edge
    * - top
+     - ``dsp_reset_traffic``
+     - four ``dsp_clk`` resets at full rate, each more than 64 rows after the
+       last start, with rows in the FIFO: ``in_start`` on the first row read
+       after each reset and on no other row, and each stream's payload for the
+       rows that the reset took
+   * - top
      - ``dec_reset``
      - a ``dec_clk`` reset alone with rows still arriving, after every engine
        has counted corrections, vetoes and failures and the settings were
@@ -1495,12 +1522,10 @@ top. No test reaches the three survivors below.
      - Only 2^31 vetoed rows would set that bit, which no run reaches.
 
 The scan shift simulation (``tests/scan``) shifts a pattern through every
-chain of the placed netlists, with ``scan_en`` at 1 from the first edge. In its
-first runs chain 0 of each engine fails, and the other chains pass. The netlist
-written from the engine's database keeps the RTL's tie cell on a net named
-``scan_out[0]`` beside the chain's own driver of that port. With that net
-renamed in a copy of the database, all 8 engine chains and all 36 top chains
-pass. The four-state reset simulation (``tests/xcheck``) passes at both levels.
+chain of each level's final netlist, the one handed off, written from the
+routed database with its hold cells and clock swaps, with ``scan_en`` at 1
+from the first edge. The four-state reset simulation (``tests/xcheck``)
+passes at both levels.
 
 A Murphi model of the window pipeline (``make model``) checks, cycle by cycle,
 that every read sees every correction it must, that the pending-correction
