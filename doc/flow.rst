@@ -276,10 +276,15 @@ wire replace the kit's. The clock wire takes the values of the level's clock
 wire layer, and the vias keep the kit's cut resistances. A fitted file with
 any other kind of line stops the script.
 
-The engine's committed fit comes from its run 10. The top's is the mean of
-the fits of its runs 35 and 40, written by ``scripts/mean_rc.tcl``, because
-its M4 and M6 capacitance moved by 5 to 8% between those runs with the same
-fit. The figures before and after each fit are in the Correlation Record.
+The engine's committed fit comes from its run 10. The top's capacitance moves
+by 5 to 9% from one route to the next on one fit, so its fit is a mean of
+several routes. ``runs/top_fit_runs35_40.rc.tcl`` is the mean of the fits of
+runs 35 and 40, written by ``scripts/mean_rc.tcl``. Runs 42, 44 and 46 were
+built on it, and ``scripts/refit_rc.tcl`` divides each layer's capacitance by
+the mean of those routes' ratios of estimate to extraction, which
+``runs/top_rc_ratios.txt`` keeps. The resistance stays as it is, since it read
+within 0.2% on every layer. The figures before and after each fit are in the
+Correlation Record.
 
 
 Fitting R and C for a block
@@ -319,6 +324,9 @@ To fit a new block, do the following:
    to the next with the same fit, fit to the mean of the last two runs'
    fits, for example
    ``tclsh scripts/mean_rc.tcl flow/tech/LEVEL_fitted.rc.tcl "runs 35 and 40" FIT35 FIT40``.
+   Where only the ratios of later routes on that fit are kept, refit from
+   them, for example
+   ``tclsh scripts/refit_rc.tcl runs/top_fit_runs35_40.rc.tcl runs/top_rc_ratios.txt flow/tech/zipper_decoder_fitted.rc.tcl``.
 
 Fit each block to its own extraction. The top's fitted C on M2 (0.1327 fF/um,
 run 11) is 35% below the engine's (0.2043 fF/um, run 10), so one block's fit
