@@ -1404,11 +1404,12 @@ which has no cycles, keeps every row. Payload words must leave while
 ``dsp_rst_n`` is low. The ``dsp_reset_traffic`` run resets ``dsp_clk`` with no
 idle cycles, right after a row, and holds the pin low for five cycles. Its
 expected output gives the payload of each stream that a reset ends once for
-each count of rows, 0 to 8, that the reset may take from the FIFO. The
-testbench follows every row into ``u_engine0``: each is the next row sent, or
-the first row of the next stream, when the reset took the rows in between.
-That first row, and no other row, must carry ``in_start``, and the count of
-rows taken picks the stream's payload.
+each count of rows, 0 to 8, that the reset may take from the FIFO, and the
+counts give distinct payloads. Exactly one count must match what leaves the
+egress, from the reset's old tail through the first words of the new stream.
+A start on a row read before the reset, or on any row after the first row
+taken after it, moves the padded word and changes the new stream's decoding,
+so no count matches.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1483,9 +1484,8 @@ rows taken picks the stream's payload.
    * - top
      - ``dsp_reset_traffic``
      - four ``dsp_clk`` resets at full rate, each more than 64 rows after the
-       last start, with rows in the FIFO: ``in_start`` on the first row read
-       after each reset and on no other row, and each stream's payload for the
-       rows that the reset took
+       last start, with rows in the FIFO, and each stream's payload, padded
+       word included, for the rows that the reset took
    * - top
      - ``dec_reset``
      - a ``dec_clk`` reset alone with rows still arriving, after every engine

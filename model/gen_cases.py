@@ -843,10 +843,14 @@ def check_top(case):
         checks.append(("one start per stream", model.stats["starts"] == resets + 1))
         checks.append(("no start deferred", model.stats["deferred_rows"] == 0))
         checks.append(("no residual error", top_residual(case)["rows"] == 0))
-        streams = live_streams(case.items)
-        checks.append(("a lost row alters the stream's payload",
-                       all(stream_words([], streams[0], 0) != stream_words([], streams[0], lost)
-                           for lost in range(1, LOST_MAX + 1))))
+        # The bench finds the rows that each reset took by the one variant that matches
+        settings = []
+        distinct = True
+        for items in live_streams(case.items)[:-1]:
+            variants = [tuple(stream_words(settings, items, lost)) for lost in range(LOST_MAX + 1)]
+            distinct = distinct and len(set(variants)) == len(variants)
+            settings = settings + [item for item in items if item[0] == "config"]
+        checks.append(("each count of lost rows gives its own payload", distinct))
     if name in ("workload", "errors", "status", "restart", "dsp_reset", "dec_reset", "config"):
         other = run_top(case.items, engine_mutant="no_veto")
         checks.append(("veto alters the payload", payload != payload_lines(other)))

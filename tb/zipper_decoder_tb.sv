@@ -109,15 +109,12 @@ module zipper_decoder_tb;
   int reply_due = -1;
   longint reply_from_cycle = 0;
 
-  // Streams that dsp_clk resets in traffic end. The first row of stream s is row stream_first[s]; the
-  // payload of each stream that a reset ends is chosen by the rows that the reset took from the FIFO.
-  logic [127:0] row_data [IN_LINES];
-  int rows_total = 0;
+  // Streams that dsp_clk resets in traffic end, and the payload words as they leave. The expected payload of
+  // each stream that a reset ends depends on the rows that the reset took from the FIFO.
   int stream_count = 1;
-  int stream_first [MAX_STREAMS];
   int lost_rows [MAX_STREAMS];
-  int engine_next_row = 0;
-  int starts_checked = 0;
+  int group_first [MAX_STREAMS + 1];
+  logic [127:0] payload_seen [OUT_LINES];
 
   // Results
   int errors = 0;
@@ -227,7 +224,9 @@ module zipper_decoder_tb;
   end
 
   function automatic void take_payload(logic [127:0] word);
-    if (payload_received < payload_count) begin
+    if (stream_count > 1) begin
+      if (payload_received < OUT_LINES) payload_seen[payload_received] = word;
+    end else if (payload_received < payload_count) begin
       if (word !== payload_expected[payload_received]) begin
         if (mismatches < SHOWN) begin
           $display("payload word %0d: got %032h, expected %032h", payload_received, word, payload_expected[payload_received]);
@@ -293,57 +292,8 @@ module zipper_decoder_tb;
     end
   endfunction
 
-  // Follow the rows into u_engine0 in a case with dsp_clk resets in traffic
-  // Each row must be the next row sent, or else the first row of the next stream, when the reset that
-  // begins that stream took the rows in between from the FIFO. A row carries in_start exactly when it is
-  // the first row of a stream, so no row read before a reset takes the start and no later row does.
-  always @(posedge dec_clk) begin
-    if (stream_count > 1 && dut.u_engine0.in_valid === 1'b1) begin
-      check_engine_row(dut.u_engine0.in_start, dut.u_engine0.in_data);
-    end
-  end
-
-  function automatic void check_engine_row(logic start, logic [127:0] data);
-    int next_stream = stream_count;
-    int row = -1;
-    for (int stream = stream_count - 1; stream >= 1; stream--) begin
-      if (stream_first[stream] >= engine_next_row) next_stream = stream;
-    end
-    if (engine_next_row < rows_total && data === row_data[engine_next_row]) begin
-      row = engine_next_row;
-    end else if (next_stream < stream_count && data === row_data[stream_first[next_stream]]) begin
-      row = stream_first[next_stream];
-    end
-    if (row < 0) begin
-      fail($sformatf("the row into u_engine0 is neither row %0d nor the first row of the next stream", engine_next_row));
-      return;
-    end
-    if (row == 0 || (next_stream < stream_count && row == stream_first[next_stream])) begin
-      if (start !== 1'b1) begin
-        fail($sformatf("row %0d, the first row taken after dsp_clk reset %0d, reaches u_engine0 without in_start", row,
-                       next_stream - 1));
-      end
-      starts_checked++;
-      if (row > 0) begin
-        lost_rows[next_stream - 1] = row - engine_next_row;
-        $display("dsp_clk reset %0d: %0d rows taken from the FIFO, row %0d starts the next stream", next_stream - 1,
-                 row - engine_next_row, row);
-        if (row - engine_next_row > LOST_MAX) begin
-          fail($sformatf("dsp_clk reset %0d took %0d rows, more than the case gives payload for", next_stream - 1,
-                         row - engine_next_row));
-        end else begin
-          compose_payload();
-        end
-      end
-    end else if (start !== 1'b0) begin
-      fail($sformatf("row %0d reaches u_engine0 with in_start, %0d rows after its stream's first row", row,
-                     row - stream_first[next_stream - 1]));
-    end
-    engine_next_row = row + 1;
-  endfunction
-
   // Compose the expected payload from the case's lines, with the variant of each stream's end that
-  // lost_rows gives. No word that has already been compared may change.
+  // lost_rows gives, and note where each group of variants begins
   function automatic void compose_payload();
     int group = -1;
     int variant = -1;
@@ -358,14 +308,12 @@ module zipper_decoder_tb;
           group++;
           in_group = 1'b1;
           variant = -1;
+          if (group < MAX_STREAMS) group_first[group] = count;
         end
         WORD_VARIANT: variant = int'(out_items[line][31:0]);
         WORD_VARIANTS_END: in_group = 1'b0;
         WORD_PAYLOAD: begin
           if (!in_group || (group < MAX_STREAMS && variant == lost_rows[group])) begin
-            if (count < payload_received && out_items[line][127:0] !== payload_expected[count]) begin
-              fail($sformatf("payload word %0d, compared before dsp_clk reset %0d's loss was known, differs", count, group));
-            end
             payload_expected[count] = out_items[line][127:0];
             count++;
           end
@@ -374,7 +322,40 @@ module zipper_decoder_tb;
       endcase
     end
     payload_count = count;
+    group_first[group + 1 < MAX_STREAMS ? group + 1 : MAX_STREAMS] = count;
   endfunction
+
+  // Find the rows that each dsp_clk reset in traffic took from the FIFO
+  // Exactly one count must make the payload from the reset's group of variants up to the next group, the new
+  // stream's first words included, match what left. A start on any row but the first row taken after the reset
+  // moves the padded word and changes the new stream's decoding, so no count matches it.
+  task automatic match_lost_rows();
+    for (int group = 0; group < stream_count - 1; group++) begin
+      int found = -1;
+      int matching = 0;
+      for (int lost = 0; lost <= LOST_MAX; lost++) begin
+        bit same = 1'b1;
+        lost_rows[group] = lost;
+        compose_payload();
+        for (int word = group_first[group]; word < group_first[group + 1]; word++) begin
+          if (word >= payload_received || payload_seen[word] !== payload_expected[word]) same = 1'b0;
+        end
+        if (same) begin
+          found = lost;
+          matching++;
+        end
+      end
+      if (matching != 1) begin
+        fail($sformatf("the payload after dsp_clk reset %0d matches %0d counts of rows lost in the FIFO, not one", group,
+                       matching));
+        lost_rows[group] = 0;
+      end else begin
+        lost_rows[group] = found;
+        $display("dsp_clk reset %0d: the payload matches %0d rows lost in the FIFO", group, found);
+      end
+    end
+    compose_payload();
+  endtask
 
   // Drive one ingress cycle
   // Inputs change at the falling edge of dsp_clk, half a period from the edge that samples them. Verilator
@@ -536,25 +517,14 @@ module zipper_decoder_tb;
     $readmemh(in_name, in_items);
     $readmemh(out_name, out_items);
 
-    // Note the rows and the streams that dsp_clk resets in traffic begin
+    // Count the streams that dsp_clk resets in traffic begin
     for (line = 0; line < IN_LINES; line++) begin
       logic [7:0] kind;
       kind = in_items[line][399:392];
       if (kind == ITEM_END) break;
-      if (kind == ITEM_ROW) begin
-        row_data[rows_total] = in_items[line][127:0];
-        rows_total++;
-      end
-      if (kind == ITEM_DSP_RESET_LIVE) begin
-        if (stream_count == MAX_STREAMS) begin
-          fail($sformatf("%s holds more than %0d streams", in_name, MAX_STREAMS));
-        end else begin
-          stream_first[stream_count] = rows_total;
-          stream_count++;
-        end
-      end
+      if (kind == ITEM_DSP_RESET_LIVE) stream_count++;
     end
-    stream_first[0] = 0;
+    if (stream_count > MAX_STREAMS) fail($sformatf("%s holds more than %0d streams", in_name, MAX_STREAMS));
     foreach (lost_rows[index]) lost_rows[index] = 0;
 
     // Split the expected output into payload and status streams, with no row lost to a reset at first. A dec_clk
@@ -658,6 +628,22 @@ module zipper_decoder_tb;
     int replies = status_received / 4;
     int exact = status_count / 4;
 
+    // Compare the payload of a case with dsp_clk resets in traffic once the lost rows are known
+    if (stream_count > 1) begin
+      match_lost_rows();
+      for (int word = 0; word < payload_received && word < OUT_LINES; word++) begin
+        if (word >= payload_count) begin
+          if (extra_words < SHOWN) $display("payload word %0d: got %032h, expected none", word, payload_seen[word]);
+          extra_words++;
+        end else if (payload_seen[word] !== payload_expected[word]) begin
+          if (mismatches < SHOWN) begin
+            $display("payload word %0d: got %032h, expected %032h", word, payload_seen[word], payload_expected[word]);
+          end
+          mismatches++;
+        end
+      end
+    end
+
     if (payload_received < payload_count) begin
       fail($sformatf("%0d payload words received, %0d expected", payload_received, payload_count));
     end
@@ -679,14 +665,6 @@ module zipper_decoder_tb;
           fail($sformatf("status word %0d of reply %0d: got %032h, expected %032h", word % 4,
                          replies - exact + word / 4, seen, status_expected[word]));
         end
-      end
-    end
-    if (stream_count > 1) begin
-      if (engine_next_row != rows_total) begin
-        fail($sformatf("u_engine0 took rows up to %0d of %0d", engine_next_row, rows_total));
-      end
-      if (starts_checked != stream_count) begin
-        fail($sformatf("%0d stream starts seen at u_engine0, %0d expected", starts_checked, stream_count));
       end
     end
     $display("%0d payload words and %0d status replies checked", payload_received, replies);
