@@ -1496,10 +1496,11 @@ so no count matches.
      - ``config``
      - threshold, veto and bypass changes with restarts
 
-Every run passes, and the top workload measures 120.08 Gb/s. In the CI run on
-the committed RTL, the mutant check catches 29 of 30 mutants over all modules
-and 19 of 20 in control logic at the engine, and 30 of 30 and 19 of 20 at the
-top. No test reaches the three survivors below.
+In the CI run on ``6f2be99``, every run passes, and the top workload measures
+120.002 Gb/s with ``dsp_clk`` at 937.5 MHz, whose ingress carries 120.000 Gb/s.
+The mutant check catches 29 of 30 mutants over all modules and 19 of 20 in
+control logic at the engine, and 30 of 30 and 19 of 20 at the top. No test
+reaches the three survivors below.
 
 .. list-table:: Mutant survivors
    :header-rows: 1
