@@ -1016,9 +1016,8 @@ The engine passes on every layer. The top misses on M2 and M4 C, which read
 0.978 and 1.017 in top run 44 on the same fit and the same flow up to the
 clock tree. On this one fit, top runs 42, 44 and 46 read M2 C at 1.014, 0.978
 and 0.923 and M4 C at 1.040, 1.017 and 1.073, so the mean C of the two layers
-with the least long wire moves by 5 to 9 points between routes. A
-refit from the mean of more runs rebuilds the top from synthesis, and it waits
-for the next top run. The miss stands in ``signoff/pending``.
+with the least long wire moves by 5 to 9 points between routes. Run 48 is
+built on a refit to the mean of these routes.
 
 .. list-table:: Stage WNS and optimism against sign-off (ps)
    :header-rows: 1
@@ -1052,6 +1051,117 @@ for the next top run. The miss stands in ``signoff/pending``.
      - +15.5
      - reference
      - +20.9
+     - reference
+
+Both levels pass the 47 ps limit at every target stage.
+
+
+Engine run 47 and top run 48
+============================
+
+These are the runs of the latest ``make signoff``, with an empty build folder.
+The extraction now gives every cut layer the kit's resistance, V6 and V7
+included, which the top's signal routes use. Engine run 47 is on ``d360e30``
+with the engine's fit of run 10. Top run 48 is on ``6f2be99``, on a refit of
+the mean fit of runs 35 and 40: ``scripts/refit_rc.tcl`` divides each layer's
+capacitance by the mean ratio of estimate to extraction of runs 42, 44 and 46,
+which were built on that fit (``runs/top_rc_ratios.txt``). That raised M2's C
+by 3.1% and M5's by 3.3%, and lowered M4's by 4.1%.
+
+.. list-table:: Estimate over extraction per layer, nets over 20 um
+   :header-rows: 1
+
+   * - Layer
+     - Engine R
+     - Engine C
+     - Top share of length
+     - Top R
+     - Top C
+     - Top within 5%
+   * - M2
+     - 1.010
+     - 0.977
+     - 10.1%
+     - 1.000
+     - 0.894
+     - no
+   * - M3
+     - 0.997
+     - 0.984
+     - 21.3%
+     - 1.000
+     - 1.022
+     - yes
+   * - M4
+     - 1.001
+     - 1.004
+     - 11.2%
+     - 1.000
+     - 1.038
+     - yes
+   * - M5
+     - 1.001
+     - 0.994
+     - 22.2%
+     - 1.000
+     - 1.004
+     - yes
+   * - M6
+     - not used
+     - not used
+     - 21.5%
+     - 0.999
+     - 0.993
+     - yes
+   * - M7
+     - not used
+     - not used
+     - 13.8%
+     - 1.001
+     - 1.013
+     - yes
+
+The engine passes on every layer. At the top, R stays within 0.1% on M6 and
+M7 with the cut resistances now extracted, and C passes on M3 to M7, M4
+included. M2's C misses: the estimate is 0.1399 fF/um and extraction reads
+0.1564 fF/um on 7,890 um of M2 in 1,033 nets, against 0.1470 fF/um in run 46.
+Runs 42, 44, 46 and 48 read M2's extracted C at 0.134, 0.139, 0.147 and
+0.156 fF/um, so a fit to the mean of earlier routes does not follow it. The
+cause of the change from route to route is not found, and the miss stands in
+``signoff/pending``.
+
+.. list-table:: Stage WNS and optimism against sign-off (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Engine WNS
+     - Engine optimism
+     - Top WNS
+     - Top optimism
+   * - placement
+     - +5.3
+     - -10.2
+     - -87.3
+     - -94.0
+   * - clock tree
+     - +16.3
+     - +0.8
+     - +31.8
+     - +25.1
+   * - global route
+     - +9.6
+     - -5.9
+     - +7.9
+     - +1.2
+   * - detailed route, not a target stage
+     - -5.7
+     - -21.2
+     - -14.3
+     - -21.0
+   * - sign-off
+     - +15.5
+     - reference
+     - +6.7
      - reference
 
 Both levels pass the 47 ps limit at every target stage.

@@ -474,6 +474,26 @@ end caps. The commit is the one whose RTL and flow the run used.
      - 0
      - 11,378
      - 1,715.7
+   * - 47
+     - engine, ``d360e30``, empty build folder (sign-off run)
+     - SIGNOFF PASS
+     - +15.5
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 27,334
+     - 4,412.8
+   * - 48
+     - top, ``6f2be99`` with engine run 47 (sign-off run)
+     - sign-off; fails only on the record of excepted endpoints (170 to 168 with the restart fix), ir open as a ``tool:`` row; R and C correlation misses on M2 C
+     - +6.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 11,718
+     - 1,740.1
 
 Records
 =======
@@ -507,6 +527,14 @@ Records
 - Runs 41 and 42, the egress bounds and the top's own R and C
 - Runs 43 and 44, the sign-off run from a clean checkout
 - Runs 45 and 46, the top from a clean checkout after run 44
+- Runs 47 and 48, the restart fix, the cut resistances and the top's refit
+
+Runs 47 and 48 are a ``make signoff`` with an empty build folder on a new
+machine. The engine, on the flow with every cut resistance in the extraction,
+repeats run 43 and signs off. The top is rebuilt from synthesis with the
+restart-pending fix and its capacitance refit. Its sign-off failed only on the
+record of excepted endpoints, which the fix moved from 170 to 168, with the IR
+drop open as a ``tool:`` row, and its R and C correlation missed on M2 C.
 
 Runs 45 and 46 rebuild the top in the clone of runs 43 and 44, from its clock
 tree stage, with the tree builder's dummy loads moved beside their drivers.
