@@ -534,7 +534,9 @@ machine. The engine, on the flow with every cut resistance in the extraction,
 repeats run 43 and signs off. The top is rebuilt from synthesis with the
 restart-pending fix and its capacitance refit. Its sign-off failed only on the
 record of excepted endpoints, which the fix moved from 170 to 168, with the IR
-drop open as a ``tool:`` row, and its R and C correlation missed on M2 C.
+drop open as a ``tool:`` row. A sign-off with ``--record`` on the same
+databases then gave SIGNOFF OPEN with ir open alone. The top's R and C
+correlation missed on M2 C.
 
 Runs 45 and 46 rebuild the top in the clone of runs 43 and 44, from its clock
 tree stage, with the tree builder's dummy loads moved beside their drivers.

@@ -111,9 +111,12 @@ open as its ``tool:`` row, and fails only on the record::
 The top's logic changed only in the restart fix, which rewires the
 ``dec_clk`` copy of ``dsp_rst_n`` that these exceptions reach from the reset
 port, and the recorded count predates it. Which two endpoints left was not
-traced. A whole sign-off of the same
-databases with ``--record`` (own output folder) writes the run's figures to
-``runs/signoff.csv``.
+traced. A whole sign-off of the same databases with ``--record`` (own output
+folder) wrote the run's figures to ``runs/signoff.csv`` and gives::
+
+    PASS  drc          3 of 3 items passed, 1609 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN zipper_decoder (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 Clock slew at TT is 48.3 ps on the top's registers (run 46: 35.4 ps), within
 60 ps. The worst data slew at SS is 318.9 ps at ``out_data[58]_reg/SI``,

@@ -9,92 +9,93 @@ four hard-decision iterations of an extended BCH(256,239) zipper code, and hands
 and status, and the egress gearbox. It places four copies of the hardened engine
 partition `zipper_engine`, each with a 256-row window in eight SRAM macros.
 
-![Routed top of run 46, the four engines in a row and the FIFO macros in the west band](doc/images/zipper_decoder_routed.png)
+![Routed top of run 48, the four engines in a row and the FIFO macros in the west band](doc/images/zipper_decoder_routed.png)
 
 The design is not signed off. The figures below come from the latest `make
-signoff`, which rebuilt the top (run 46) on commit `89d2ad0` in the clone of
-the clean-checkout build of runs 43 and 44, with engine run 43 as it stood
-([runs/signoff_run45_46.rst](runs/signoff_run45_46.rst)).
+signoff`, run with an empty build folder: engine run 47 on commit `d360e30`
+and top run 48 on commit `6f2be99` ([runs/signoff_run47_48.rst](runs/signoff_run47_48.rst)).
 
-- Engine run 43 gives SIGNOFF PASS with 28 checks.
-- Top run 46 gives SIGNOFF FAIL as run, with 27 checks passing, DRC and LVS among
-  them. It failed only on the pending row of run 44's clock slew miss, which
-  the clock script's fix had made stale (clock slew at TT is now 35.4 ps
-  against 60 ps). With the row removed, a whole `signoff run` on the same
-  databases (own output folder, commit `3ffdd5b`) gives SIGNOFF OPEN: 28
-  checks pass, DRC and LVS among them, and ir stays open on its `tool:` row.
+- Engine run 47 gives SIGNOFF PASS with 29 checks.
+- Top run 48 passes 28 checks, DRC and LVS among them, and keeps the IR drop
+  open as a `tool:` row. Within `make signoff` it failed only on the record
+  check, whose recorded count of excepted endpoints (170) predates the restart
+  fix (168). A whole sign-off of the same databases with `--record` (own
+  output folder) wrote the run's figures to `runs/signoff.csv` and gives
+  SIGNOFF OPEN: 28 checks pass, and ir stays open on its `tool:` row.
 - The static IR drop at the top is listed in `signoff/pending` as a fault of
   the sign-off command's model. Its ir check puts each engine's whole current
-  on one node, tied to the engine's straps along one row, and reads
-  3.342% on VDD and 4.621% on VSS there. `make ir-spread` stands in for it. On the same grid
-  and instance powers it reproduces that reading, and with each engine's
-  current spread over its straps it reads 1.739% on VDD and 2.196% on VSS at the top's own cells, and at most 1.023% at the engines' straps, against the top's
-  2.5%.
+  on one node, tied to the engine's straps along one row, and reads 3.342% on
+  VDD and 4.621% on VSS there. `make ir-spread` stands in for it. On the same
+  grid and instance powers it reproduces that reading, and with each engine's
+  current spread over its straps it reads 2.221% on VDD and 1.889% on VSS at
+  the top's own cells, and at most 1.023% at the engines' straps, against the
+  top's 2.5%.
 - Flat timing passes at SS and FF in both modes (skew across the hierarchy
-  68.1 ps, egress data at 517.4 ps against 533 ps, hold +2.0 ps at FF), the
-  stage WNS correlation, the level report, `make ir-spread`, the scan shift
-  through every chain and the four-state check pass. The R and C correlation
-  misses at the top on M2 and M4 C (0.923 and 1.073 of extraction, against
-  5%), so `make signoff` ended with that step failed.
+  78.3 ps, egress data at 504.0 ps against 533 ps, hold +2.0 ps at FF), and
+  the stage WNS correlation, the level report, `make ir-spread`, the scan
+  shift through every chain of both final netlists and the four-state check
+  pass. The R and C correlation misses at the top on M2 C (0.894 of
+  extraction, against 5%), so `make signoff` ended with that step failed.
 
-Release 1.0 is built from engine run 43 and top run 46 (design commit `89d2ad0`), and
-it is not signed off. The release bars (`signoff run --release`, own output
-folder) give SIGNOFF PASS at the engine (run 43) and SIGNOFF FAIL at the top
-on the IR drop, which the release bars do not accept as open, and on the
-stale clock slew row, since that run started before the row was removed.
-Later commits change only records, documents and the pending file. `make
-views` built the hand-off views from these databases.
+Release 1.0 was built from engine run 43 and top run 46 (design commit
+`89d2ad0`). It is not signed off, and it predates the restart fix, the cut
+resistances in the extraction and the top's refit. No release run of sign-off
+was made on runs 47 and 48. `make views` built the hand-off views from the
+databases of runs 47 and 48.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | engine run 43 |
-| Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, ir open as a `tool:` row (the run within `make signoff` failed only on the stale pending row of run 44's clock slew) | top run 46 |
-| Coded throughput at the egress (`bench_coded_gbps`) | at least 120 Gb/s | 120.08 Gb/s | top run 46, workload run |
-| Engine and top benches | all pass | pass | engine run 43, top run 46 |
-| Gate-level runs from three random starts and all ones | all pass | pass (18 of 18 items at each level) | engine run 43, top run 46 |
-| Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | engine run 43, top run 46 |
-| Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | engine run 43, top run 46 |
-| Engine setup and hold, extracted, SS and FF, both modes | no violation | +15.5 ps and +2.0 ps | engine run 43 |
-| Top setup and hold, extracted, SS and FF, both modes | no violation | +20.9 ps and +3.4 ps | top run 46 |
-| Slew and capacitance, engine / top | Liberty and SDC limits | pass / pass (worst slew 302.0 ps and 289.8 ps against 320 ps) | engine run 43, top run 46 |
-| `dec_clk` insertion delay to any register, flat, SS | at most 595 ps | 381.3 to 459.7 ps (mean 415.2) | flat timing of runs 43 and 46 |
-| Clock skew across the hierarchy, flat | at most 100 ps | 68.1 ps at SS, 63.1 ps at FF | flat timing of runs 43 and 46 |
-| Egress data at the port after the `dec_clk` pin edge, flat, SS | at most 533 ps | 517.4 ps on `out_valid` (run 44: 521.6 ps) | flat timing of runs 43 and 46 |
-| Hold and setup, flat, SS and FF, both modes | no violation | setup +18.5 ps, hold +2.0 ps at FF | flat timing of runs 43 and 46 |
-| Clock slew at TT, engine / top | at most 60 ps | 32.4 ps / 35.4 ps (run 44: 64.4 ps) | engine run 43, top run 46 |
-| Port registers from their clock's mean, SS | at most 47 ps (`dec_clk`), 53.3 ps (`dsp_clk`) | engine 19.6 ps / top 16.9 ps and 42.8 ps | engine run 43, top run 46 |
-| Engine insertion and skew alone, SS | about 250 to 300 ps in the budget | 244.6 to 293.4 ps (mean 260.7), 48.8 ps | engine run 43 |
-| Static IR drop, engine / top | 0.5% / 2.5% | engine 0.397% on VDD and 0.440% on VSS / top sign-off 3.342% on VDD and 4.621% on VSS at one node for each engine (`tool:` row); `make ir-spread` 1.739% and 2.196% with each engine's current spread over its straps | engine run 43, top run 46 |
-| Power at TT, engine / top | none | 86.1 mW / 389.8 mW for the whole block | engine run 43, top run 46 |
-| DRC and LVS | clean | engine: clean (DRC in 36 of 126 windows) / top: clean (DRC in 136 of 680 windows) | engine run 43, top run 46 |
-| Pre-route R and C against extraction, nets over 20 um | within 5% | engine within 2.3% on M2 to M5; top R within 0.1% on every layer, C within 4.3% on M3 and M5 to M7, but **M2 C 0.923 and M4 C 1.073, a miss** (run 44: 0.978 and 1.017) | engine run 43, top run 46 |
-| WNS after placement, CTS and global route against sign-off | at most 47 ps optimistic | engine -10.2, 0.8 and -5.9 ps; top -108.2, 6.7 and 24.4 ps | engine run 43, top run 46 |
-| Top channels | at most 12 um | widest channel 12.0 um, north and south bands 11.76 and 12.0 um | top run 46 |
-| SLVT share | at most 28% of cells | 0 of 27,334 engine cells, 391 of 11,378 at the top | engine run 43, top run 46 |
-| Engine cells (estimate 24,000, design review 28,000 to 31,000) | planned size | 22,925 synthesized, 27,334 routed | engine run 43 |
-| Top cells (estimate 14,000 of its own logic) | planned size | 8,154 synthesized (with its 10 macros), 11,378 routed | top run 46 |
-| Cells of the whole block (requirements: about 110,000) | none | 120,714 routed (11,378 and four engines of 27,334) | runs 43 and 46 |
+| Engine sign-off (`signoff run signoff/zipper_engine.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | engine run 47 |
+| Top sign-off (`signoff run signoff/zipper_decoder.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, ir open as a `tool:` row (the run within `make signoff` failed only on the record of excepted endpoints, 170 before the restart fix and 168 after) | top run 48 |
+| Coded throughput at the egress (`bench_coded_gbps`), `dsp_clk` at 937.5 MHz | at least 120 Gb/s | 120.002 Gb/s (ingress 120.000) | top run 48, workload run |
+| Engine and top benches | all pass | pass | engine run 47, top run 48 |
+| Gate-level runs from three random starts and all ones | all pass | pass (18 of 18 items at the engine, 20 of 20 at the top) | engine run 47, top run 48 |
+| Coverage, engine / top | 90% of lines and branches | 100% and 100% / 100% and 100% | engine run 47, top run 48 |
+| Mutants, engine / top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 / 30 of 30, 19 of 20 | engine run 47, top run 48 |
+| Engine setup and hold, extracted, SS and FF, both modes | no violation | +15.5 ps and +2.0 ps | engine run 47 |
+| Top setup and hold, extracted, SS and FF, both modes | no violation | +6.7 ps and +7.3 ps | top run 48 |
+| Slew and capacitance, engine / top | Liberty and SDC limits | pass / pass (worst slew 302.0 ps and 318.9 ps against 320 ps) | engine run 47, top run 48 |
+| `dec_clk` insertion delay to any register, flat, SS | at most 595 ps | 370.6 to 468.2 ps (mean 414.1, macro clock pins included) | flat timing of runs 47 and 48 |
+| Clock skew across the hierarchy, flat | at most 100 ps | 78.3 ps at SS, 67.0 ps at FF | flat timing of runs 47 and 48 |
+| Egress data at the port after the `dec_clk` pin edge, flat, SS | at most 533 ps | 504.0 ps on `out_data[2]` | flat timing of runs 47 and 48 |
+| Hold and setup, flat, SS and FF, both modes | no violation | setup +6.7 ps, hold +2.0 ps at FF | flat timing of runs 47 and 48 |
+| Clock slew at TT, engine / top | at most 60 ps | 32.4 ps / 48.3 ps | engine run 47, top run 48 |
+| Port registers from their clock's mean, SS | at most 47 ps (`dec_clk`), 53.3 ps (`dsp_clk`) | engine 19.6 ps / top 21.5 ps and 40.1 ps | engine run 47, top run 48 |
+| Engine insertion and skew alone, SS | about 250 to 300 ps in the budget | 244.6 to 293.4 ps (mean 260.7), 48.8 ps | engine run 47 |
+| Static IR drop, engine / top | 0.5% / 2.5% | engine 0.397% on VDD and 0.440% on VSS / top sign-off 3.342% on VDD and 4.621% on VSS at one node for each engine (`tool:` row); `make ir-spread` 2.221% and 1.889% with each engine's current spread over its straps | engine run 47, top run 48 |
+| Power at TT, engine / top | none | 86.1 mW / 389.7 mW for the whole block | engine run 47, top run 48 |
+| DRC and LVS | clean | clean at both levels | engine run 47, top run 48 |
+| Pre-route R and C against extraction, nets over 20 um | within 5% | engine within 2.3% on M2 to M5; top R within 0.1% on every layer, C within 3.8% on M3 to M7, but **M2 C 0.894, a miss** | engine run 47, top run 48 |
+| WNS after placement, CTS and global route against sign-off | at most 47 ps optimistic | engine -10.2, 0.8 and -5.9 ps; top -94.0, 25.1 and 1.2 ps | engine run 47, top run 48 |
+| Top channels | at most 12 um | widest channel 12.0 um, north and south bands 11.76 and 12.0 um | top run 48 |
+| SLVT share | at most 28% of cells | 0 of 27,334 engine cells, 396 of 11,718 at the top | engine run 47, top run 48 |
+| Engine cells (estimate 24,000, design review 28,000 to 31,000) | planned size | 22,925 synthesized, 27,334 routed | engine run 47 |
+| Top cells (estimate 14,000 of its own logic) | planned size | 8,160 synthesized (with its 10 macros), 11,718 routed | top run 48 |
+| Cells of the whole block (requirements: about 110,000) | none | 121,054 routed (11,718 and four engines of 27,334) | runs 47 and 48 |
 
 ## What is closed and what is open
 
-Closed, as measured by the sign-off run (engine run 43, top run 46): the
+Closed, as measured by the sign-off run (engine run 47, top run 48): the
 engine's sign-off; setup and hold of both levels at SS and FF in both modes on
-extracted parasitics; LVS and DRC at both levels in the windows that sign-off
-draws; every slew and capacitance limit at both levels, and clock slew at TT
-(the top's miss of run 44 is mended at its cause in the clock script); the
-port registers within each clock's limit of its mean; the engine's static IR
-drop within its 0.5% share; the top's supply grid, clock-domain crossings and
-gate-level runs from every start; routing at both levels; flat timing at SS and FF in both modes, with insertion, skew and the
-egress budget; the stage WNS correlation at both levels and the R and C
+extracted parasitics, with every cut layer's resistance in the extraction;
+LVS and DRC at both levels; every slew and capacitance limit at both levels,
+and clock slew at TT; the port registers within each clock's limit of its
+mean; the engine's static IR drop within its 0.5% share; the top's supply
+grid, clock-domain crossings and gate-level runs from every start; routing at
+both levels; flat timing at SS and FF in both modes, with insertion, skew and
+the egress budget; the stage WNS correlation at both levels and the R and C
 correlation at the engine; the level report at both levels, the scan shift
-through every chain of both levels and the four-state reset check. The
-specification, the reference model, the RTL of both levels, both
-self-checking benches with their mutants, the Murphi models, and the
-constraints of both levels and modes are done, and coverage runs in CI at both
-levels. `make views` builds the hand-off views, and the integration notes, the
-flow guide and the correlation record are written.
+through every chain of both levels' final netlists and the four-state reset
+check. A `dsp_clk` reset in full-rate traffic now starts the new stream on
+the first row read after it (bench run `dsp_reset_traffic`), and the workload
+measures its throughput with `dsp_clk` at 937.5 MHz. The specification, the
+reference model, the RTL of both levels, both self-checking benches with their
+mutants, the Murphi models, and the constraints of both levels and modes are
+done, and coverage runs in CI at both levels. `make views` builds the hand-off
+views, and the integration notes, the flow guide and the correlation record
+are written.
 
 Open:
 
@@ -104,27 +105,23 @@ Open:
   draws, and `make ir-spread` is the own check in its place. The three grids
   tried before this finding are in [runs/top_run15.rst](runs/top_run15.rst).
   Each engine draws 86 mW, against the 14 mW that the budget split assumed.
-- Top run 46 ran with the pending row of run 44's clock slew miss, which the
-  fix had made stale, so its verdict reads SIGNOFF FAIL on that row alone.
-  The row is removed, and a whole run with the corrected file gives
-  SIGNOFF OPEN with ir open alone.
-- Pre-route C against extraction at the top misses on M2 (0.923) and M4
-  (1.073) in run 46, after 0.978 and 1.017 in run 44 on the same fit. It
-  stands in `signoff/pending` under `correlate-rc-top`. A refit rebuilds the
-  top from synthesis and waits for its next run.
-- The finishing script reads the constraints before it extracts the
-  database, so its own report takes the port budgets from timing without
-  parasitics. In run 45 it read -3.0 ps of hold at FF where the ECO and
-  sign-off read +4.1 ps and +3.4 ps. The script is common to both levels, and
-  its order is to be changed with the engine's next run.
+- Pre-route C against extraction at the top misses on M2 (0.894) in run 48.
+  M2's extracted C on the long nets read 0.134, 0.139, 0.147 and 0.156 fF/um
+  in runs 42, 44, 46 and 48, and four fits have been tried, the last a refit
+  to the mean of runs 42, 44 and 46. The cause is not found. It stands in
+  `signoff/pending` under `correlate-rc-top`.
+- The top's run within `make signoff` ended SIGNOFF FAIL on the record check
+  alone, since `runs/signoff.csv` held the count of excepted endpoints from
+  before the restart fix. The file now holds run 48's figures.
 - Review finding C5 (scan coverage lost at the engine's asynchronous reset
   register) is open.
 - Seen and left alone: the top's counter clock gates take their clock with
-  about 110 ps of slew at TT, from one tap 90 um away in the east band.
-  Sign-off's clock slew check counts registers, and these pins are within
-  their Liberty limit. Thin margins that pass: hold at FF is +3.4 ps at the top
-  (sign-off) and +2.0 ps flat, and the top's `dsp_clk` port registers lie up
-  to 42.8 ps from their mean against 53.3 ps.
+  about 110 ps of slew at TT in run 46, from one tap 90 um away in the east
+  band (not measured again in run 48). Sign-off's clock slew check counts
+  registers, and these pins are within their Liberty limit. Thin margins that
+  pass: hold at FF is +2.0 ps flat and at the engine, the top's worst data
+  slew at SS is 318.9 ps against 320 ps, and its `dsp_clk` port registers lie
+  up to 40.1 ps from their mean against 53.3 ps.
 
 ## Tools
 
@@ -158,7 +155,7 @@ floorplan check, and runs the early constraint checks of both levels.
 | `make bump-sources` | sign-off's supply feed points under the bumps, from the top's grid |
 | `make views` | the hand-off views of both levels in `build/views/LEVEL/`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF and a standalone SDC per mode |
 | `make check-floorplan` | floorplan and scan targets of the placed engine |
-| `make scan-sim-engine`, `make scan-sim-decoder` | scan shift through every chain |
+| `make scan-sim-engine`, `make scan-sim-decoder` | scan shift through every chain of each level's final netlist |
 | `make xcheck` | four-state reset check of both levels in Icarus |
 | `make model` | Murphi models of the window pipeline |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
